@@ -1,0 +1,76 @@
+{
+  "top": "mbist",
+  "files": [
+    "rtl/mbist_sync.sv",
+    "rtl/mbist_reset_sync.sv",
+    "rtl/mbist_clock_gate.sv",
+    "rtl/mbist_sram_512x16.sv",
+    "rtl/mbist_sram_64x64.sv",
+    "rtl/mbist_sram_256x64.sv",
+    "rtl/mbist_sram_2p_512x32.sv",
+    "rtl/mbist_bus_port.sv",
+    "rtl/mbist_generator.sv",
+    "rtl/mbist_delay_line.sv",
+    "rtl/mbist_compare.sv",
+    "rtl/mbist_fail_encoder.sv",
+    "rtl/mbist_fail_queue.sv",
+    "rtl/mbist_analyzer.sv",
+    "rtl/mbist_bus.sv",
+    "rtl/mbist_sequencer.sv",
+    "rtl/mbist_allocator.sv",
+    "rtl/mbist_fuse_link.sv",
+    "rtl/mbist_log.sv",
+    "rtl/mbist_test_ctrl.sv",
+    "rtl/mbist_apb.sv",
+    "rtl/mbist.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "test_clk",
+      "period_ns": 8.695,
+      "target_ns": 8.695
+    },
+    {
+      "port": "apb_pclk",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
+  ],
+  "reset": {
+    "port": "test_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "apb_presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": null,
+  "spec": "doc/spec.rst",
+  "model": "model/mbist_model.py",
+  "macros": [
+    "RM_IHPSG13_1P_512x16_c2_bm_bist",
+    "RM_IHPSG13_1P_64x64_c2_bm_bist",
+    "RM_IHPSG13_1P_256x64_c2_bm_bist",
+    "RM_IHPSG13_2P_512x32_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/mbist.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_march_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
