@@ -231,7 +231,7 @@ module mbist_analyzer #(
       end
     endcase
     if (run_start)
-      state_next = desc_enable ? CLEAR : DONE;
+      state_next = state_t'(desc_enable ? CLEAR : DONE);
     if (run_abort)
       state_next = IDLE;
   end

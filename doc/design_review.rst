@@ -1,0 +1,192 @@
+Adapazari-MBIST design review
+=============================
+
+Before design work the specification was given, with the requirements, to
+reviewers who had no part in it. They worked concrete cases through it, step by
+step, and reported only faults they could show with a failing case. A second
+review covered the revised specification together with the Adapazari-MBIST
+interface. Each finding below is fixed in those two documents or has a
+written reason for no change.
+
+Bench runs are runs of the top-level testbench, selected with ``+test=``. The
+scan shift simulation and the placement check are scripts of the project.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 31 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - R1
+     - The first run after reset on a fault-free memory reads 512 row entries
+       of power-up content, about a quarter of them with count 3, and reports
+       the memory unrepairable. An aborted run or scan shift has the same
+       effect.
+     - Serious
+     - Each run clears all 512 row entries, one a cycle, during the first
+       element, and the analyzer takes no fail until the clear is done.
+     - ``+test=review``, with random row-table contents, on the first run
+       after reset, after an aborted run and after a shift sequence. Each expects
+       PASS.
+   * - R2
+     - With a bus disabled, element *k* + 2 waits for a start report that
+       never comes, and the run hangs.
+     - Serious
+     - All enabled buses run the same program, the element barrier counts
+       enabled buses only, and the allocator skips disabled buses.
+     - ``+test=review`` with one, two and three buses enabled, each ending
+       within a watchdog bound with the expected fuse words.
+   * - R3
+     - Four buses failing on each read offer two log records a cycle to a log
+       that takes one. Holding the analyzers cuts each to one fail per four
+       cycles and stalls each bus for about 256 cycles.
+     - Serious
+     - The log never holds an analyzer. A record that finds its bus's buffer
+       full is dropped and counted per bus.
+     - ``+test=deadcols`` with four dead columns and logging on. An assertion
+       holds each analyzer to one fail per two cycles, and the drop counters
+       and log contents are checked against the model.
+   * - R4
+     - A low ``fuse_ready`` stalls the allocator and with it the other buses'
+       residual scans, and the next START can begin while row tables still
+       hold the last run's faults.
+     - Serious
+     - The fuse link reads the results table through its own pointer and
+       holds the allocator only when all 256 slots are unsent. A run ends only
+       when all fuse words are written, and START is refused until then.
+     - ``+test=review`` with ``fuse_ready`` held low across three runs, then
+       released. Each word arrives once and in order, and an early START is
+       refused.
+   * - R5
+     - Scan chain 0 shifts from apb_clk flops into test_clk flops. The SoC does
+       not align the two clock pins, so an offset of 1 ns loses a bit per
+       shift.
+     - Serious
+     - No chain crosses a clock domain. Chain 0 holds the apb_clk flops and
+       chains 1 to 7 the test_clk flops. The crossing constraints stand in
+       both modes.
+     - Scan shift simulation of every chain. Placement check that each chain
+       has one clock domain.
+   * - R6
+     - A descriptor write 40 ns after START is accepted and can be sampled by
+       the test domain while it changes.
+     - Serious
+     - START sets BUSY in the APB domain, and descriptor and START writes are
+       refused while it is set.
+     - ``+test=apb`` writes a descriptor in each of the first ten APB cycles
+       after START and checks ``apb_pslverr`` and the memory tested.
+   * - R7
+     - The register-slice budget of 8.4 ns leaves out clock-to-Q (0.40 ns),
+       setup (0.40 ns) and the derates (about 0.6 ns).
+     - Minor
+     - The budget is about 7.0 ns, derived in the specification, section
+       Timing budgets.
+     - Sign-off setup timing at the slow corner.
+   * - R8
+     - The widths in the design need about 1,230 flops a bus and 7,000 to 7,500
+       in all, not 6,500.
+     - Minor
+     - The estimate is 7,200 flops and 0.71 mm² of cells. The floorplan
+       coordinates are marked as derived from it.
+     - First synthesis, flop and cell counts against the estimate.
+   * - R9
+     - The kit has SRAM views for fast_1p32V_m55C only, so a flow that picks
+       macro views by the corner name fast_1p32V_m40C finds none and does not
+       repair SRAM input hold there.
+     - Minor
+     - The macros' fast view is named by file and paired with the cells' fast
+       corner. SRAM input hold is repaired at both corners.
+     - Sign-off hold timing at the fast corner.
+   * - R10
+     - If synthesis matches the first estimate of 30,500 cells, the sizing
+       rule raises the queue depth from 8 to 12 only to reach a cell count.
+     - Minor
+     - No change. The requirements name the queue depth as the area lever,
+       with 4 to 16 entries accepted, and a deeper queue stalls less under
+       fail bursts.
+     - ``+test=deadcols`` records the stall counts for the depth chosen.
+   * - R11
+     - The cell-list script removes sg13g2_sighold, which is neither a
+       tri-state cell nor a latch in its Liberty, so the script embodies a
+       list that was not approved.
+     - Minor
+     - sg13g2_sighold stays in the reduced views and is dont_use in the flow,
+       so no instance appears.
+     - Cell-list check of the final netlist.
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 31 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - An APB reset alone during a run clears BUSY, so software can write
+       descriptors and START while the test domain still runs the old run.
+     - Serious
+     - BUSY follows the done toggle, which carries the start toggle of the
+       run it ends. After an APB reset BUSY reads 1 until the APB domain has
+       resynchronized, which waits until the test domain is idle. A reset of
+       the test domain ends the run, clears BUSY and sets ABORTED.
+     - ``+test=resets``
+   * - S2
+     - The residual scan starts when the last operation has been issued,
+       before the last reads return, so a fail on one of them is missed.
+     - Serious
+     - A bus's March ends only when the last operation has been issued, the
+       delay line and R1 to R3 are empty, the fail queue is empty and the
+       last row-table write is done. The scan starts after that.
+     - ``+test=limits`` with a round trip of 6 and fails on the last reads of
+       the run.
+   * - S3
+     - The handshake flops of a crossing are cleared by the other domain's
+       reset as well, so a reset of one side leaves request and acknowledge
+       unequal and the other side takes a phantom request.
+     - Serious
+     - No flop is reset by the other domain's reset. Each domain exports a
+       ready flag, synchronized with two stages against three for each
+       toggle, Gray pointer and status, and the receiver acts only while the
+       flag reads 1. After release each side adopts the other's handshake
+       state before it sets its flag.
+     - ``+test=resets``, each reset alone and both together at minimum length,
+       in mid-traffic and in each cycle of a transfer between the clocks.
+   * - S4
+     - The meaning of ``busN_rvalid`` is not defined. A collar that does
+       not answer gives no compare, and a dead collar passes.
+     - Serious
+     - Each read is compared on the delayed read flag, whatever
+       ``busN_rvalid`` says. Any cycle in which ``busN_rvalid`` differs from
+       the read flag is a bus error, and the bus reports BUS_ERROR.
+     - ``+test=review`` with collars that do not answer, answer one cycle late
+       and answer with no read due.
+   * - S5
+     - When a log entry is freed is not defined, so the test side cannot tell
+       free entries from unread ones, and clearing a pointer at START moves
+       its Gray code by more than one step.
+     - Serious
+     - The log is a FIFO with Gray-coded pointers crossing in both
+       directions. Reading LOG_DATA_HI frees the oldest entry, and START
+       clears neither pointer.
+     - ``+test=apb`` with log reads across several runs and resets, and
+       ``+test=deadcols`` with the log full.
+   * - S6
+     - During scan shift the port registers shift arbitrary data, so
+       ``fuse_valid`` and the bus write enables toggle at the pins and reach
+       the SoC.
+     - Serious
+     - ``scan_mode`` forces ``busN_me``, ``busN_we``, ``busN_re`` and
+       ``fuse_valid`` low.
+     - Scan shift simulation, which checks that these outputs stay low
+       throughout the shift.
