@@ -49,7 +49,37 @@
       "sync": false
     }
   ],
-  "bench": null,
+  "defines": [
+    "FUNCTIONAL"
+  ],
+  "bench": {
+    "top": "mbist_tb",
+    "files": [
+      "tb/mbist_apb_master.sv",
+      "tb/mbist_collar.sv",
+      "tb/mbist_fuse_sink.sv",
+      "tb/mbist_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 60,
+    "timescale": "1ns/1ps",
+    "defines": [],
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=repair +seed=2",
+      "+test=limits +seed=3",
+      "+test=deadcols +seed=4",
+      "+test=twobus +seed=5",
+      "+test=apb +seed=6",
+      "+test=resets +seed=7",
+      "+test=resets +seed=8",
+      "+test=review +seed=9",
+      "+test=hazards +seed=10"
+    ]
+  },
   "spec": "doc/spec.rst",
   "model": "model/mbist_model.py",
   "macros": [

@@ -63,8 +63,13 @@ Reset of the test domain alone
 * The results table pointers, the log pointers, the drop, fail and stall
   counters, and the row tables' contents are lost. The log is empty afterwards.
 * An APB access that needs the test domain (the test-domain window and START)
-  completes with ``apb_pslverr`` while TEST_READY is 0, including an access
-  that was waiting when the reset asserted.
+  completes with ``apb_pslverr`` while TEST_READY is 0. A window access that
+  the test domain has not yet served when its reset asserts also completes
+  with ``apb_pslverr``. One that it has already served can complete normally,
+  with the data that it read before the reset, because its acknowledge may
+  reach the APB domain before the ready flag falls there. A window access
+  that starts less than three ``test_clk`` cycles before the reset asserts is
+  never served.
 * After release, the test domain adopts the current state of the APB
   handshakes without acting on it, then sets its ready flag. START is taken
   again once STATUS.TEST_READY reads 1.
@@ -123,8 +128,10 @@ Buses 0 and 1 are on the north edge and buses 2 and 3 on the south edge.
      - in
      - Read data valid.
 
-All outputs come straight from the request port register, and all inputs go
-straight into the response port register. With no operation, ``busN_me``,
+All outputs come from the request port register, and all inputs go straight
+into the response port register. ``busN_me``, ``busN_we`` and ``busN_re`` pass
+through one gate after the register, which holds them low while ``scan_mode``
+is 1. With no operation, ``busN_me``,
 ``busN_we`` and ``busN_re`` are low and the other outputs hold their last value.
 Exactly one of ``busN_we`` and ``busN_re`` is high with ``busN_me``.
 
@@ -147,9 +154,44 @@ Operation order
 For an element with *N* operations over the words 0 to LAST_ADDRESS, the bus
 issues at each address all *N* operations in order, then moves to the next
 address, ascending or descending as the element's DOWN bit says. One operation
-is issued every cycle. The next element follows in the next cycle, so March C-
-(ten operations per address) over 512 words takes exactly 5,120 cycles from the
-first operation to the last, as long as no fail queue fills.
+is issued every cycle. The elements of a run are handed to the enabled buses
+together, and a bus takes element *k* + 2 only after every enabled bus has
+started element *k* + 1, so buses drift apart by one element at most. A bus
+that is a whole element ahead of another enabled bus, or whose element is
+shorter than the hand-over time, waits at the element boundary (see
+Element hand-over). Otherwise the next element follows in the next cycle, so
+March C- (ten operations per address) over 512 words takes exactly 5,120
+cycles from the first operation to the last, as long as no fail queue fills.
+
+Element hand-over
+~~~~~~~~~~~~~~~~~
+
+Each bus reports the first operation of every element to the sequencer, which
+hands the next element to the buses once every enabled bus has reported. An
+element starts in the cycle in which its first operation is on the bus
+outputs, and all counts are in ``test_clk`` cycles.
+
+* Every enabled bus starts element FIRST in the same cycle.
+* Element FIRST + 1 can start on a bus no earlier than 3 cycles after element
+  FIRST started, and no earlier than the cycle after the bus's last operation
+  of element FIRST.
+* Element *k* + 2 can start on a bus no earlier than 5 cycles after the last
+  enabled bus started element *k* + 1, and no earlier than the cycle after the
+  bus's last operation of element *k* + 1.
+
+Unless its fail queue stalls it, a bus starts the element in the first cycle
+that meets both conditions. The 3 cycles are the program store read. The 5
+cycles are the bus's report register, the sequencer's element count, the
+sequencer's output register, the bus's input register and the element buffer.
+
+An element therefore follows without a gap when the element before it has at
+least 3 operations on the bus (element FIRST) or at least 5 (any later
+element), and no other bus started that element later. March C- runs without a
+gap on equal memories of 3 words or more. On a memory of one word its six
+elements have 1, 2, 2, 2, 2 and 1 operations, so element 1 starts 3 cycles
+after element 0, each further element 5 cycles after the one before, and the
+run takes exactly 24 cycles from the first operation to the last. On two
+words it takes 25 cycles.
 
 The data of an operation at address *a*, bit *b*, is the background bit
 XOR the operation's POLARITY:
@@ -597,8 +639,12 @@ With PROGRAM.LOG_ENABLE set, every accepted fail offers a log record.
 Each bus has a two-entry buffer, and a round-robin arbiter moves one record a
 cycle from the buffers into the log. A record is dropped, and counted in
 BUSN_DROPS, when its bus's buffer is full or when the log holds 512 records as
-seen by the test domain. The log never holds an analyzer. Records of one bus
-stay in the order of their fails. The order between buses is free.
+seen by the test domain. A record already in a buffer is dropped and counted
+in the same way when it finds the log holding 512 records, so a full log never
+delays the end of a run. The log never holds an analyzer. Records of one bus
+stay in the order of their fails. The order between buses is free. Every
+record of a run is in the log, or counted in BUSN_DROPS, before the run ends,
+so LOG_STATUS and BUSN_DROPS are final once BUSY reads 0.
 
 The log is a FIFO of 512 records. LOG_STATUS gives the records held. Reading
 LOG_DATA_LO returns the low half of the oldest record, and reading LOG_DATA_HI

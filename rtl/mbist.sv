@@ -93,6 +93,7 @@ module mbist #(
   logic [63:0]  fail_total;
   logic [63:0]  stall_cycles;
   logic [63:0]  drop_count;
+  logic         log_idle;
 
   logic         link_req;
   logic [7:0]   link_slot;
@@ -441,6 +442,7 @@ module mbist #(
     .apb_ready      (log_apb_ready),
     .write_ptr_gray (write_ptr_gray),
     .drop_count     (drop_count),
+    .idle           (log_idle),
     .read_clk       (apb_pclk),
     .read_enable    (log_read_enable),
     .read_addr      (log_read_addr),
@@ -485,6 +487,7 @@ module mbist #(
     .desc_last_bit         (desc_last_bit),
     .scan_done             (scan_done),
     .alloc_done            (alloc_done),
+    .log_idle              (log_idle),
     .store_req             (store_req),
     .store_write           (store_write),
     .store_addr            (store_addr),

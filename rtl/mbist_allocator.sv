@@ -505,8 +505,20 @@ module mbist_allocator (
     end
   end
 
+  // assertions wait for the first reset, because every flop is random before it
+  /* verilator lint_off PROCASSINIT */
+  logic reset_seen = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+    else
+      reset_seen <= reset_seen;
+  end
+
   always_comb begin
-    if (rst_n && state == SPARES && insert_valid) begin
+    if (reset_seen && rst_n && state == SPARES && insert_valid) begin
       spare_fits: assert (insert_is_col ? !spare_col_valid[1] : !spare_row_valid[1]);
     end
   end

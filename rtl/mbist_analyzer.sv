@@ -546,6 +546,18 @@ module mbist_analyzer #(
   assign log_record = {17'd0, current_col1, current_col0, current_count, current_row, current_op,
                        current_element, desc_select, BUS_INDEX};
 
+  // assertions wait for the first reset, because every flop is random before it
+  /* verilator lint_off PROCASSINIT */
+  logic reset_seen = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+    else
+      reset_seen <= reset_seen;
+  end
+
   // the word written back three cycles after a merge read must be the merge of the word
   // registered from the table (or the forwarded one) with that fail
   always_ff @(posedge clk or negedge rst_n) begin
@@ -564,14 +576,14 @@ module mbist_analyzer #(
   end
 
   always_comb begin
-    if (check_valid) begin
+    if (reset_seen && check_valid) begin
       merge_written: assert (write_valid && table_we && table_addr == check_row
                              && table_din == merge_reference(check_entry, check_count, check_col0, check_col1));
     end
   end
 
   always_comb begin
-    if (rst_n) begin
+    if (reset_seen && rst_n) begin
       table_single_use: assert (32'(clear_write) + 32'(accept) + 32'(write_valid) + 32'(scan_read) <= 32'd1);
       fail_rate: assert (!(accept && lookup_valid));
       held_free: assert (!(word_valid && !take_word && held_valid && !take_held));

@@ -84,8 +84,20 @@ module mbist_fail_queue #(
   assign read_valid = !empty;
   assign read_record = entry[read_pointer];
 
+  // assertions wait for the first reset, because every flop is random before it
+  /* verilator lint_off PROCASSINIT */
+  logic reset_seen = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+    else
+      reset_seen <= reset_seen;
+  end
+
   always_ff @(posedge clk) begin
-    if (push && !pop) begin
+    if (reset_seen && push && !pop) begin
       assert (occupancy != COUNT_WIDTH'(CAPACITY));
     end
   end

@@ -176,9 +176,21 @@ module mbist_generator (
     end
   end
 
+  // assertions wait for the first reset, because every flop is random before it
+  /* verilator lint_off PROCASSINIT */
+  logic reset_seen = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+    else
+      reset_seen <= reset_seen;
+  end
+
   // the sequencer never has more than two elements outstanding
   always_ff @(posedge clk) begin
-    if (take && !run_start && !element_end) begin
+    if (reset_seen && take && !run_start && !element_end) begin
       assert (slot_count != 2'd2);
     end
   end

@@ -8,6 +8,7 @@ module mbist_log (
   input  logic         apb_ready,
   output logic [9:0]   write_ptr_gray,
   output logic [63:0]  drop_count,
+  output logic         idle,
   input  logic         read_clk,
   input  logic         read_enable,
   input  logic [8:0]   read_addr,
@@ -25,6 +26,7 @@ module mbist_log (
   logic [3:0]                      pending;
   logic [3:0]                      accept;
   logic [3:0]                      drop;
+  logic [3:0]                      flush;
   logic [3:0]                      pop;
 
   logic [9:0]                      write_ptr;
@@ -83,14 +85,16 @@ module mbist_log (
     end
   end
 
-  // per bus buffers
+  // per bus buffers. A buffered record that meets a full log is dropped in a cycle without an offer
+  // from its bus, because the run end waits for empty buffers and software reads the log only after it.
   always_comb begin
     for (int b = 0; b < 4; b++) begin
       buffer_full[b] = buffer_fill[2*b+1];
       pending[b] = (buffer_fill[2*b +: 2] != 2'd0);
       accept[b] = log_valid[b] & ~buffer_full[b] & ~log_full;
       drop[b] = log_valid[b] & (buffer_full[b] | log_full);
-      pop[b] = grant_valid & (grant == 2'(b));
+      flush[b] = pending[b] & log_full & ~log_valid[b];
+      pop[b] = (grant_valid & (grant == 2'(b))) | flush[b];
     end
   end
 
@@ -123,6 +127,9 @@ module mbist_log (
       end
     end
   end
+
+  // no record offered or buffered
+  assign idle = ~|pending & ~|log_valid;
 
   // round robin, one record a cycle while the log has room
   always_comb begin
@@ -175,7 +182,7 @@ module mbist_log (
       for (int b = 0; b < 4; b++) begin
         if (run_start) begin
           drop_count[16*b +: 16] <= '0;
-        end else if (drop[b] && drop_count[16*b +: 16] != 16'hFFFF) begin
+        end else if ((drop[b] | flush[b]) && drop_count[16*b +: 16] != 16'hFFFF) begin
           drop_count[16*b +: 16] <= drop_count[16*b +: 16] + 16'd1;
         end
       end

@@ -35,6 +35,7 @@ module mbist_test_ctrl (
   output logic [23:0] desc_last_bit,
   input  logic [3:0]  scan_done,
   input  logic        alloc_done,
+  input  logic        log_idle,
   output logic        store_req,
   output logic        store_write,
   output logic [6:0]  store_addr,
@@ -73,11 +74,13 @@ module mbist_test_ctrl (
   logic          take_window;
 
   logic          run_active;
+  logic          aborting;
   logic          run_tag;
   logic          start_launch;
   logic [3:0]    settle_count;
   logic [3:0]    scan_done_q;
   logic          alloc_done_q;
+  logic          log_idle_q;
   logic          run_end;
 
   window_state_t window_state;
@@ -152,17 +155,22 @@ module mbist_test_ctrl (
     if (!rst_n) begin
       scan_done_q <= 4'd0;
       alloc_done_q <= 1'b0;
+      log_idle_q <= 1'b0;
     end else begin
       scan_done_q <= scan_done;
       alloc_done_q <= alloc_done;
+      log_idle_q <= log_idle;
     end
   end
 
-  assign run_end = run_active & (settle_count == 4'd15) & (&(scan_done_q | ~desc_enable)) & alloc_done_q;
+  // an aborted run also waits for the log buffers, after the records still in flight have arrived
+  assign run_end = run_active & (settle_count == 4'd15) & log_idle_q
+                   & (aborting | ((&(scan_done_q | ~desc_enable)) & alloc_done_q));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       run_active <= 1'b0;
+      aborting <= 1'b0;
       run_tag <= 1'b0;
       start_launch <= 1'b0;
       run_start <= 1'b0;
@@ -174,7 +182,7 @@ module mbist_test_ctrl (
       run_start <= start_launch & ~take_abort;
       run_abort <= take_abort & run_active;
 
-      if (take_start) begin
+      if (take_start | (take_abort & run_active)) begin
         settle_count <= 4'd0;
       end else if (settle_count != 4'd15) begin
         settle_count <= settle_count + 4'd1;
@@ -183,10 +191,10 @@ module mbist_test_ctrl (
       if (!test_ready) begin
         done_toggle <= start_synced;
       end else if (take_abort & run_active) begin
-        run_active <= 1'b0;
-        done_toggle <= run_tag;
+        aborting <= 1'b1;
       end else if (run_end) begin
         run_active <= 1'b0;
+        aborting <= 1'b0;
         done_toggle <= run_tag;
       end else if (take_start) begin
         run_active <= 1'b1;
@@ -199,7 +207,7 @@ module mbist_test_ctrl (
   always_ff @(posedge clk) begin
     if (take_abort & run_active) begin
       done_aborted <= 1'b1;
-    end else if (run_end) begin
+    end else if (run_end & ~aborting) begin
       done_aborted <= 1'b0;
     end
   end
