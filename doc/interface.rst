@@ -163,6 +163,28 @@ Element hand-over). Otherwise the next element follows in the next cycle, so
 March C- (ten operations per address) over 512 words takes exactly 5,120
 cycles from the first operation to the last, as long as no fail queue fills.
 
+The data of an operation at address *a*, bit *b*, is the background bit
+XOR the operation's POLARITY:
+
+.. list-table::
+   :header-rows: 1
+
+   * - BACKGROUND
+     - Name
+     - Bit *b* at address *a*
+   * - 0
+     - solid
+     - 0
+   * - 1
+     - checkerboard
+     - *a*\ [0] XOR *b*\ [0]
+   * - 2
+     - column stripe
+     - *b*\ [0]
+   * - 3
+     - row stripe
+     - *a*\ [0]
+
 Element hand-over
 ~~~~~~~~~~~~~~~~~
 
@@ -192,28 +214,6 @@ elements have 1, 2, 2, 2, 2 and 1 operations, so element 1 starts 3 cycles
 after element 0, each further element 5 cycles after the one before, and the
 run takes exactly 24 cycles from the first operation to the last. On two
 words it takes 25 cycles.
-
-The data of an operation at address *a*, bit *b*, is the background bit
-XOR the operation's POLARITY:
-
-.. list-table::
-   :header-rows: 1
-
-   * - BACKGROUND
-     - Name
-     - Bit *b* at address *a*
-   * - 0
-     - solid
-     - 0
-   * - 1
-     - checkerboard
-     - *a*\ [0] XOR *b*\ [0]
-   * - 2
-     - column stripe
-     - *b*\ [0]
-   * - 3
-     - row stripe
-     - *a*\ [0]
 
 Stalls
 ~~~~~~

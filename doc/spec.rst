@@ -47,8 +47,8 @@ allocator searches for a cover with the spares that are left and writes the
 fuse word to the next slot of the results table. The fuse link sends the words
 from the results table to the fuse controller.
 
-The run ends when all enabled buses have been served and their fuse words
-written.
+The run ends when all enabled buses have been served, their fuse words are
+written and the log's per-bus buffers are empty.
 The test domain then flips its done toggle, and BUSY clears in the APB domain.
 
 Run length
@@ -251,9 +251,11 @@ program store and pushes both into the two-entry element buffer of each enabled
 bus. Each bus reports when it issues the first operation of an element. Element
 *k* + 2 is pushed once all enabled buses have started element *k* + 1, and
 disabled buses are not counted. Between a bus's report and the next element in
-its buffer there are two register stages each way and the program store read,
-about six cycles. An element that lasts longer than that costs no cycle at its
-boundary.
+its buffer there are two register stages each way, the sequencer's count and
+the element buffer, five cycles in all (three for the second element, which
+waits only for the program store read). An element of at least that many
+operations costs no cycle at its boundary. The exact rule is given in the
+Adapazari-MBIST interface, section Element hand-over.
 
 The buses therefore drift apart by at most one element. A bus that finishes
 element *k* + 1 before the slowest enabled bus has started it waits at the
@@ -573,7 +575,8 @@ last START has ended, and the done toggle of an earlier run cannot clear it.
 ABORTED is taken from the aborted bit bundled with the done toggle.
 
 ABORT flips the abort toggle. On seeing it the test domain stops all units if
-a run is active and ignores it otherwise. A window access flips the window
+a run is active and ignores it otherwise. The run then ends after sixteen
+cycles for records in flight, once the log's buffers are empty. A window access flips the window
 toggle, and ``apb_pready`` stays low until the acknowledge toggle matches it.
 
 After an APB reset, BUSY reads 1 until the APB domain has resynchronized. A run

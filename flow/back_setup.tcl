@@ -1,0 +1,133 @@
+set dont_use_cts_file [open $kit/dont_use_cts.txt]
+set dont_use_cts_cells [string trim [read $dont_use_cts_file]]
+close $dont_use_cts_file
+
+# late clock arrival at clock pins at one corner, as {count minimum maximum mean}
+# in ns; macro clock pins are left out
+proc pin_arrivals {pins scene} {
+  sta::worst_slack -max
+  set arrivals {}
+  foreach pin $pins {
+    if {[get_property [get_lib_cells -of_objects [get_cells -of_objects $pin]] is_memory]} { continue }
+    set paths [[lindex [$pin vertices] 0] path_iterator rise max]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {[lindex [$path tag] 1] eq $scene} {
+        lappend arrivals [expr {[$path arrival] * 1e9}]
+        break
+      }
+    }
+    $paths finish
+  }
+  if {![llength $arrivals]} { return {0 0 0 0} }
+  set sum 0.0
+  foreach time $arrivals { set sum [expr {$sum + $time}] }
+  return [list [llength $arrivals] [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] \
+    [expr {$sum / [llength $arrivals]}]]
+}
+
+proc clock_arrivals {clock scene} {
+  return [pin_arrivals [all_registers -clock $clock -clock_pins -edge_triggered] $scene]
+}
+
+# setup at the slow corner, hold at both, clock spread and peak memory
+proc report_back_stage {stage {clocks 1}} {
+  set lines {}
+  lappend lines [format "setup_wns_slow_ns %.3f" [sta::worst_slack -max -scene slow]]
+  lappend lines [format "setup_tns_slow_ns %.3f" [sta::total_negative_slack -max -scene slow]]
+  lappend lines [format "hold_wns_slow_ns %.3f" [sta::worst_slack -min -scene slow]]
+  lappend lines [format "hold_tns_slow_ns %.3f" [sta::total_negative_slack -min -scene slow]]
+  lappend lines [format "hold_wns_fast_ns %.3f" [sta::worst_slack -min -scene fast]]
+  lappend lines [format "hold_tns_fast_ns %.3f" [sta::total_negative_slack -min -scene fast]]
+  if {$clocks} {
+    foreach clock {test_clk apb_clk} {
+      foreach scene {slow fast} {
+        lassign [clock_arrivals $clock $scene] count minimum maximum mean
+        lappend lines [format "%s_%s_registers %d latency_min_ns %.3f max_ns %.3f mean_ns %.3f spread_ns %.3f" \
+          $clock $scene $count $minimum $maximum $mean [expr {$maximum - $minimum}]]
+      }
+    }
+  }
+  set status [open /proc/[pid]/status]
+  regexp {VmHWM:\s+(\d+)} [read $status] -> peak_kb
+  close $status
+  lappend lines [format "peak_memory_mb %.0f" [expr {$peak_kb / 1024.0}]]
+
+  set report [open $::build/reports/${stage}_summary.rpt w]
+  puts $report [join $lines \n]
+  close $report
+  puts "$stage:\n  [join $lines "\n  "]"
+}
+
+proc write_timing_reports {stage} {
+  set reports $::build/reports
+  report_checks -path_delay max -scenes slow -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
+    -fields {slew capacitance input_pin fanout} -digits 3 > $reports/${stage}_setup.rpt
+  report_checks -path_delay min -scenes slow -group_path_count 10 -endpoint_path_count 1 -sort_by_slack \
+    -fields {slew capacitance input_pin fanout} -digits 3 > $reports/${stage}_hold_slow.rpt
+  report_checks -path_delay min -scenes fast -group_path_count 10 -endpoint_path_count 1 -sort_by_slack \
+    -fields {slew capacitance input_pin fanout} -digits 3 > $reports/${stage}_hold_fast.rpt
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${stage}_drv.rpt
+}
+
+# routing figures: router violations, antenna nets, signal wire length, peak memory
+proc report_route_stage {stage drc_report} {
+  set violations 0
+  if {[file exists $drc_report]} {
+    set stream [open $drc_report]
+    set violations [regexp -all -line {^\s*violation type:} [read $stream]]
+    close $stream
+  }
+  set antenna_nets [check_antennas]
+  set length 0
+  set unrouted 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} { continue }
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} { incr unrouted }
+      continue
+    }
+    incr length [$wire getLength]
+  }
+  set status [open /proc/[pid]/status]
+  regexp {VmHWM:\s+(\d+)} [read $status] -> peak_kb
+  close $status
+  set lines [list "router_violations $violations" "antenna_nets $antenna_nets" "unrouted_nets $unrouted" \
+    [format "wire_length_um %.0f" [ord::dbu_to_microns $length]] [format "peak_memory_mb %.0f" [expr {$peak_kb / 1024.0}]]]
+  set report [open $::build/reports/${stage}_summary.rpt w]
+  puts $report [join $lines \n]
+  close $report
+  puts "$stage:\n  [join $lines "\n  "]"
+}
+
+# repair_timing can string long chains of rebuffer cells on a side path and then
+# fail on it; every buffer of such a chain of three or more is removed
+proc remove_rebuffer_chains {} {
+  set chained {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match rebuffer* [$inst getName]]} { continue }
+    set output [[$inst findITerm X] getNet]
+    set loads {}
+    foreach iterm [$output getITerms] {
+      if {[$iterm isInputSignal]} { lappend loads [$iterm getInst] }
+    }
+    if {[llength $loads] == 1 && [string match rebuffer* [[lindex $loads 0] getName]]} {
+      dict set next $inst [lindex $loads 0]
+      dict set previous [lindex $loads 0] $inst
+    }
+  }
+  if {![info exists next]} { return 0 }
+  dict for {inst following} $next {
+    if {[dict exists $previous $inst]} { continue }
+    set chain [list $inst]
+    while {[dict exists $next [lindex $chain end]]} { lappend chain [dict get $next [lindex $chain end]] }
+    if {[llength $chain] >= 3} {
+      foreach member $chain { lappend chained [$member getName] }
+    }
+  }
+  if {[llength $chained]} {
+    remove_buffers {*}$chained
+  }
+  return [llength $chained]
+}

@@ -1,0 +1,8 @@
+run,stage,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,drc,area_um2,utilization_pct,synth_cells,cells_without_abc_buffers,placed_cells,note
+r01,repair,-0.268,-1.054,0.031,0.0996,not run,1594088,54,62355,43810,,scan_en and scan_mode under case analysis; 9492 slew violations at scan enables
+r02,repair,-7.362,-82365.742,0.031,0.0999,not run,1642322,56,62438,43914,,scan_en and scan_mode free; scan_mode reaches the bus outputs
+r03,repair,-4.343,-36192.775,0.029,,not run,1637002,56,62438,43914,,scan_mode held for timing; scan_en setup paths meet the crossing bound; 11 logic cells in channels
+r04,repair,0.224,0.000,0.033,0.0997,not run,1621799,55,62438,43914,,scan_en setup paths dropped; channels held while legalizing; one sram pin slew violation
+r05,repair,0.224,0.000,0.033,0.0997,not run,1621837,55,62438,43914,,electrical repair after legalization; no electrical violation
+r06,repair,0.156,0.000,0.031,0.0986,not run,1621817,55,62505,43875,56471,newer rtl; placement check passes
+r07,place (failed),,,,,not run,,,62505,43875,,fuse link slice fenced at the west edge; global placement diverged (GPL-0305)
