@@ -176,7 +176,7 @@ after the write that brings the queue to ``FAIL_QUEUE_DEPTH``. By then it has
 issued at most L + 3 further reads, one for each cycle from the request port
 register to R2. The skid is sized as L_max + 4 = 10 entries, which covers the
 9 reads of the longest round trip with one entry to spare. The queue holds
-``FAIL_QUEUE_DEPTH`` + 10 records in all (18 at the default depth of 8), and no
+``FAIL_QUEUE_DEPTH`` + 10 records in all (14 at the chosen depth of 4), and no
 fail is dropped. A fail record is 37 bits wide (row 9, fail count 7, two
 columns 12, element 6, operation 3).
 
@@ -877,6 +877,12 @@ to this core. Without the macros, the cells fill 705,200 / (2,560,396 −
 626,206) = 36% of the remaining area, which leaves room for the channels and
 the 767 pins.
 
+The flow applies the same rule to the synthesized netlist, with the scan flops'
+growth added. At ``FAIL_QUEUE_DEPTH`` 4 (run r08) the cells take 711,352 um²
+and the scan swap adds 128,735 um², so the core is 3,372.00 × 842.94 um at
+51.6%. The outline is fixed from this rule at RTL freeze, which is not yet
+declared. The macro band keeps the proportions of the table below.
+
 Macro band
 ~~~~~~~~~~
 
@@ -1036,17 +1042,47 @@ the widths of the design.
      - 2,500
    * - APB slave, crossings and log
      - 2,500
-   * - Total at ``FAIL_QUEUE_DEPTH`` = 8
+   * - Total of the first estimate, at ``FAIL_QUEUE_DEPTH`` = 8
      - 30,500
 
 The whole block has about 7,200 flops. One fail-queue entry is about 100 cells
 on each of four buses, so ``FAIL_QUEUE_DEPTH`` moves the count by about 400
-cells an entry. Its default is 8 and its range 4 to 16. At the first synthesis
+cells an entry. Its range is 4 to 16 (default 4, see Measured size). At the first synthesis
 it is set to the value in that range whose cell count comes nearest 32,000. The
 depth, the cell count and the stall count of the bench's fail bursts are
-recorded with that synthesis run. If synthesis matches the estimate of 30,500
-cells, the rule gives a depth of 12 (32,100 cells). A deeper queue also stalls
-less under fail bursts.
+recorded with that synthesis run. A deeper queue also stalls less under fail
+bursts.
 
-The sign-off limit on cells is 64,000. It is twice the planned size and is
-kept as written.
+Measured size
+~~~~~~~~~~~~~
+
+The first synthesis came out well above the estimate, because every flop
+with an enable needs a multiplexer in front of it (the approved list has no
+enable flop) and the queue, delay line and port registers hold more bits than
+estimated. The counts below are synthesized cells without the buffers that
+ABC inserts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``FAIL_QUEUE_DEPTH``
+     - Cells
+     - Flops
+     - Run
+   * - 8
+     - 43,875
+     - 9,478
+     - r06
+   * - 4
+     - 41,071
+     - 8,869
+     - r08
+
+Four entries move the count by about 2,800 cells, so no depth in the range
+reaches 32,000, and the depth is set to 4, the value nearest to it. The
+planned size of the block is therefore about 41,000 cells with 8,900 flops,
+and the floorplan is derived from that count. The stall count of the bench's
+fail bursts at depth 4 is printed by the limits run of the testbench.
+
+The sign-off limit on cells is 64,000. It is twice the 32,000 of the first
+plan and is kept as written.

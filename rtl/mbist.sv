@@ -1,5 +1,5 @@
 module mbist #(
-  parameter int FAIL_QUEUE_DEPTH = 8
+  parameter int FAIL_QUEUE_DEPTH = 4
 ) (
   input  logic        test_clk,
   input  logic        test_rst_n,

@@ -54,18 +54,20 @@ module mbist_bus #(
 );
 
   // input slice
-  logic        run_start_q;
-  logic        run_abort_q;
+  // each bus keeps its own copy of the broadcast registers, so synthesis
+  // does not merge them into one flop that drives the whole strip
+  (* keep *) logic        run_start_q;
+  (* keep *) logic        run_abort_q;
   logic        desc_enable_q;
   logic [2:0]  desc_round_trip_q;
   logic [7:0]  desc_select_q;
   logic [8:0]  desc_last_address_q;
   logic [5:0]  desc_last_bit_q;
-  logic        log_enable_q;
-  logic        element_push_q;
-  logic [21:0] element_word_q;
-  logic [5:0]  element_index_q;
-  logic        element_last_q;
+  (* keep *) logic        log_enable_q;
+  (* keep *) logic        element_push_q;
+  (* keep *) logic [21:0] element_word_q;
+  (* keep *) logic [5:0]  element_index_q;
+  (* keep *) logic        element_last_q;
   logic        resid_grant_q;
 
   // run state

@@ -17,6 +17,7 @@ module mbist_fuse_link (
   logic offered;
   logic waiting;
   logic transfer;
+  logic transferred;
 
   // scan_mode gates the output directly because the flop behind it shifts in scan
   assign fuse_valid = offered && !scan_mode;
@@ -31,7 +32,12 @@ module mbist_fuse_link (
       waiting <= 1'b0;
       offered <= 1'b0;
       fuse_data <= '0;
+      transferred <= 1'b0;
     end else begin
+      // the statistic counts one cycle late, to keep its carry chain off the fuse_ready input path
+      transferred <= transfer;
+      if (transferred)
+        sent_count <= sent_count + 16'd1;
       link_req <= !offered && !waiting && !link_req && (results_written != results_sent);
       if (link_req)
         waiting <= 1'b1;
@@ -43,7 +49,6 @@ module mbist_fuse_link (
       end else if (transfer) begin
         offered <= 1'b0;
         results_sent <= results_sent + 9'd1;
-        sent_count <= sent_count + 16'd1;
       end
     end
   end

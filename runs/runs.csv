@@ -6,3 +6,5 @@ r04,repair,0.224,0.000,0.033,0.0997,not run,1621799,55,62438,43914,,scan_en setu
 r05,repair,0.224,0.000,0.033,0.0997,not run,1621837,55,62438,43914,,electrical repair after legalization; no electrical violation
 r06,repair,0.156,0.000,0.031,0.0986,not run,1621817,55,62505,43875,56471,newer rtl; placement check passes
 r07,place (failed),,,,,not run,,,62505,43875,,fuse link slice fenced at the west edge; global placement diverged (GPL-0305)
+r08,repair,-0.170,-0.264,0.031,not recorded,not run,1554099,55,57855,41071,52629,FAIL_QUEUE_DEPTH 4; broadcast registers kept per bus; fuse_ready to sent counter misses by 0.170 ns
+r09,repair,0.483,0.000,0.030,0.193 (last reported global placement iteration),not run,1555483,55,58101,41223,52831,sent counter counts one cycle late; setup met with ideal clocks; 8 row-table address pins over the 0.60 ns slew limit
