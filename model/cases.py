@@ -235,6 +235,25 @@ FULL_RATE = [
     element_word("down", SOLID, "r0 r0"),
 ]
 
+
+# columns 2k and 2k+1, offset by 16 on each further bus, fail in rows 0 to 4 and are must-repair.
+# One more column fails in row 5 (even k) or in rows 5 and 6 (odd k) and takes the spare rows.
+# Taking that column as must-repair, or either walked column as not, changes the fuse word.
+def column_walk_runs():
+    runs = []
+    for k in range(32):
+        buses = {}
+        for number in range(4):
+            first = (2 * k + 16 * number) % 64
+            second = first + 1
+            extra = (first + 32 + (k & 1)) % 64
+            faults = [stuck(row, column, 1) for row in range(5) for column in (first, second)]
+            faults += [stuck(row, extra, 1) for row in range(5, 6 + (k & 1))]
+            buses[number] = bus(0x40 + 4 * k + number, 2 + (k + number) % 5, words=8, faults=faults)
+        runs.append(Run(f"must-repair columns {2 * k} and {2 * k + 1}", 3, 8, buses))
+    return runs
+
+
 deadcols = Case("deadcols", [
     Program(FULL_RATE + MARCH_C_MINUS),
     Run("one dead column per bus, reads only", 0, 2, {
@@ -249,7 +268,7 @@ deadcols = Case("deadcols", [
         2: bus(0xE6, 3, words=64, faults=[dead_column(50, 0), dead_column(51, 1)]),
         3: bus(0xE7, 2, words=64, faults=[dead_column(61, 1), dead_column(62, 0)]),
     }, log_enable=True),
-])
+] + column_walk_runs())
 
 
 # two buses at full rate

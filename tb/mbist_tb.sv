@@ -1449,11 +1449,19 @@ module mbist_tb;
     logic [63:0] word;
     int held;
     int prior;
+    int unsent;
     bit ended;
     realtime start;
     power_on();
     u_fuse.ready_mode = 0;
-    play_all(case_path("limits"));
+    load_case(case_path("limits"));
+    play_case(0);
+
+    // stall rate of the fail queue with every read failing
+    reg_read(STALLS, data);
+    $display("FIGURE stall_cycles_bus0 %0d", data[15:0]);
+    $display("FIGURE stall_ops_bus0 %0d", op_count[0]);
+    for (int k = 1; k < case_runs.size(); k++) play_case(k);
 
     load_case(case_path("results"));
     check(case_runs.size() >= 65, $sformatf("%s holds %0d runs, 65 needed", case_name, case_runs.size()));
@@ -1492,6 +1500,13 @@ module mbist_tb;
 
     u_fuse.ready_mode = 1;
     wait_run_end(run_bound_ns(), ended);
+
+    // program store reads while the fuse link still reads the results table
+    unsent = fuse_expected.size() - (u_fuse.count - fuse_base);
+    $display("%0d fuse words unsent at the program store reads", unsent);
+    check(unsent >= 32, $sformatf("only %0d fuse words unsent at the program store reads", unsent));
+    check_store(64);
+
     if (ended) finish_run();
     reg_expect(RESULT_SENT, 32'((u_fuse.count - fuse_base) & 16'hFFFF));
   endtask
