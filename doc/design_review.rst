@@ -50,8 +50,11 @@ First review
      - The log never holds an analyzer. A record that finds its bus's buffer
        full is dropped and counted per bus.
      - ``+test=deadcols`` with four dead columns and logging on. An assertion
-       holds each analyzer to one fail per two cycles, and the drop counters
-       and log contents are checked against the model.
+       in the analyzer holds it to one fail per two cycles. The model does
+       not predict which records are dropped, so the bench checks that each
+       bus's logged records are in the model's order and that logged plus
+       dropped records equal the model's fail count, and ``+test=twobus``
+       checks that with two buses failing no record is dropped.
    * - R4
      - A low ``fuse_ready`` stalls the allocator and with it the other buses'
        residual scans, and the next START can begin while row tables still
@@ -79,8 +82,8 @@ First review
      - Serious
      - START sets BUSY in the APB domain, and descriptor and START writes are
        refused while it is set.
-     - ``+test=apb`` writes a descriptor in each of the first ten APB cycles
-       after START and checks ``apb_pslverr`` and the memory tested.
+     - ``+test=review`` writes a descriptor in each of the first ten APB
+       cycles after START and checks ``apb_pslverr`` and the memory tested.
    * - R7
      - The register-slice budget of 8.4 ns leaves out clock-to-Q (0.40 ns),
        setup (0.40 ns) and the derates (about 0.6 ns).
@@ -110,7 +113,9 @@ First review
      - No change. The requirements name the queue depth as the area lever,
        with 4 to 16 entries accepted, and a deeper queue stalls less under
        fail bursts.
-     - ``+test=deadcols`` records the stall counts for the depth chosen.
+     - The first synthesis gave 43,875 cells, so the rule set the depth to
+       4 (runs r06 and r08). ``+test=limits`` prints the stall cycles of the
+       depth chosen (4,845 over 4,608 operations with every read failing).
    * - R11
      - The cell-list script removes sg13g2_sighold, which is neither a
        tri-state cell nor a latch in its Liberty, so the script embodies a
@@ -140,7 +145,8 @@ Second review
        run it ends. After an APB reset BUSY reads 1 until the APB domain has
        resynchronized, which waits until the test domain is idle. A reset of
        the test domain ends the run, clears BUSY and sets ABORTED.
-     - ``+test=resets``
+     - ``+test=hazards`` (APB reset during a run, test reset right after
+       START) and ``+test=resets``.
    * - S2
      - The residual scan starts when the last operation has been issued,
        before the last reads return, so a fail on one of them is missed.
@@ -148,8 +154,8 @@ Second review
      - A bus's March ends only when the last operation has been issued, the
        delay line and R1 to R3 are empty, the fail queue is empty and the
        last row-table write is done. The scan starts after that.
-     - ``+test=limits`` with a round trip of 6 and fails on the last reads of
-       the run.
+     - ``+test=hazards`` and ``+test=repair`` with a coupling fault at a
+       round trip of 6 that only the last, descending element finds.
    * - S3
      - The handshake flops of a crossing are cleared by the other domain's
        reset as well, so a reset of one side leaves request and acknowledge
@@ -169,8 +175,8 @@ Second review
      - Each read is compared on the delayed read flag, whatever
        ``busN_rvalid`` says. Any cycle in which ``busN_rvalid`` differs from
        the read flag is a bus error, and the bus reports BUS_ERROR.
-     - ``+test=review`` with collars that do not answer, answer one cycle late
-       and answer with no read due.
+     - ``+test=hazards`` with a collar that never answers, and
+       ``+test=limits`` with a missing and an extra word.
    * - S5
      - When a log entry is freed is not defined, so the test side cannot tell
        free entries from unread ones, and clearing a pointer at START moves
@@ -179,7 +185,8 @@ Second review
      - The log is a FIFO with Gray-coded pointers crossing in both
        directions. Reading LOG_DATA_HI frees the oldest entry, and START
        clears neither pointer.
-     - ``+test=apb`` with log reads across several runs and resets, and
+     - ``+test=hazards`` with records left unread across runs, ``+test=apb``
+       with log reads, ``+test=resets`` with resets of each domain, and
        ``+test=deadcols`` with the log full.
    * - S6
      - During scan shift the port registers shift arbitrary data, so
@@ -188,5 +195,6 @@ Second review
      - Serious
      - ``scan_mode`` forces ``busN_me``, ``busN_we``, ``busN_re`` and
        ``fuse_valid`` low.
-     - Scan shift simulation, which checks that these outputs stay low
-       throughout the shift.
+     - ``+test=hazards`` holds ``scan_mode`` at 1 with ``scan_en``
+       toggling while fuse words wait and a run goes, and checks that these
+       outputs stay low.
