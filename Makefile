@@ -7,7 +7,7 @@ SIGNOFF_CORES ?= 8
 .PHONY: ci test-model test-cells xcheck bench early scan-shift signoff cases
 
 # what every landing runs
-ci: test-model test-cells xcheck bench check-floorplan check-floorplan-bad early
+ci: test-model test-cells xcheck bench check-netlists check-floorplan check-floorplan-bad early
 
 test-model:
 	cd model && python3 -m unittest -q test_model
@@ -17,6 +17,10 @@ cases:
 
 test-cells: kit
 	sh tests/check_cells.sh $(KIT_DIR)/approved_cells.txt
+
+# the cell-list check on the synthesized netlist; the back end checks each netlist that it writes
+check-netlists: synth
+	python3 scripts/check_cells.py $(FLOW_BUILD)/1_2_yosys.v $(KIT_DIR)/approved_cells.txt
 
 xcheck:
 	sh scripts/xcheck.sh

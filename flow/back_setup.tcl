@@ -70,7 +70,7 @@ proc write_timing_reports {stage} {
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${stage}_drv.rpt
 }
 
-# routing figures: router violations, antenna nets, signal wire length, peak memory
+# routing figures: router violations, antenna nets, unrouted nets, peak memory
 proc report_route_stage {stage drc_report} {
   set violations 0
   if {[file exists $drc_report]} {
@@ -79,22 +79,16 @@ proc report_route_stage {stage drc_report} {
     close $stream
   }
   set antenna_nets [check_antennas]
-  set length 0
   set unrouted 0
   foreach net [[ord::get_db_block] getNets] {
     if {[$net getSigType] in {POWER GROUND}} { continue }
-    set wire [$net getWire]
-    if {$wire eq "NULL"} {
-      if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} { incr unrouted }
-      continue
-    }
-    incr length [$wire getLength]
+    if {[$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} { incr unrouted }
   }
   set status [open /proc/[pid]/status]
   regexp {VmHWM:\s+(\d+)} [read $status] -> peak_kb
   close $status
   set lines [list "router_violations $violations" "antenna_nets $antenna_nets" "unrouted_nets $unrouted" \
-    [format "wire_length_um %.0f" [ord::dbu_to_microns $length]] [format "peak_memory_mb %.0f" [expr {$peak_kb / 1024.0}]]]
+    [format "peak_memory_mb %.0f" [expr {$peak_kb / 1024.0}]]]
   set report [open $::build/reports/${stage}_summary.rpt w]
   puts $report [join $lines \n]
   close $report

@@ -24,8 +24,8 @@ check_antennas -report_file $reports/11_route_antennas.rpt
 global_connect
 check_placement -verbose
 
+write_db $build/11_route.odb
+
 # reports
 report_route_stage 11_route $reports/11_route_drc.rpt
 report_cell_usage -file $reports/11_route_cells.rpt
-
-write_db $build/11_route.odb

@@ -83,6 +83,7 @@ filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement -verbose
 
+write_db $build/13_eco.odb
+
 report_route_stage 13_eco $reports/13_eco_drc.rpt
 report_cell_usage -file $reports/13_eco_cells.rpt
-write_db $build/13_eco.odb

@@ -11,4 +11,7 @@ global_placement -timing_driven -density 0.60
 
 estimate_parasitics -placement
 report_stage 6_place
+# supply pins of the cells added here
+global_connect
+
 write_db $build/6_place.odb

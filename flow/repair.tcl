@@ -56,4 +56,7 @@ gui::show {
   save_image -resolution $::picture_resolution $::picture_file
 } false
 
+# supply pins of the cells added here
+global_connect
+
 write_db $build/8_repair.odb

@@ -193,4 +193,7 @@ foreach net [$block getNets] {
 read_constraints
 estimate_parasitics -placement
 report_stage 7_stitch
+# supply pins of the cells added here
+global_connect
+
 write_db $build/7_stitch.odb

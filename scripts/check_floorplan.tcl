@@ -196,6 +196,40 @@ if {$unplaced > 0} {
   fail placement "$unplaced cells are not placed"
 }
 
+# legal macros: inside the core, apart from each other
+set core_rect [$block getCoreArea]
+set core_box [list [$core_rect xMin] [$core_rect yMin] [$core_rect xMax] [$core_rect yMax]]
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [box_of $inst]
+  lassign $box x1 y1 x2 y2
+  lassign $core_box cx1 cy1 cx2 cy2
+  if {$x1 < $cx1 || $y1 < $cy1 || $x2 > $cx2 || $y2 > $cy2} {
+    fail macros "[$inst getName] lies outside the core"
+  }
+  foreach {other other_box} $macro_boxes {
+    if {[overlaps $box $other_box]} { fail macros "[$inst getName] overlaps $other" }
+  }
+  lappend macro_boxes [$inst getName] $box
+}
+
+# supplies: every supply pin of every instance on a supply net
+set unconnected 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ni {POWER GROUND}} {
+      incr unconnected
+      if {$unconnected <= 5} { fail supplies "[$inst getName]/[[$iterm getMTerm] getName] is on no supply net" }
+    }
+  }
+}
+if {$unconnected > 5} {
+  fail supplies "$unconnected supply pins on no supply net"
+}
+
 # pins
 proc collar_order {bus} {
   set order {}

@@ -16,8 +16,8 @@ vars = { SIGNOFF_MODE = "shift" }
 
 [files]
 synth = "build/flow/1_2_yosys.v"
-odb = "build/flow/final.odb"
-gds = "build/flow/final.gds"
+odb = "build/flow/final/final.odb"
+gds = "build/flow/final/mbist.gds"
 
 # the kit has sram views at -55 C only, so the fast corner at -40 C takes those
 [[macro]]

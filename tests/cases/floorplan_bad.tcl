@@ -44,4 +44,21 @@ foreach inst [$block getInsts] {
   }
 }
 
+# results table moved onto the program store
+set store [$block findInst u_sequencer.u_program_store.u_sram]
+set results [$block findInst u_allocator.u_results.u_sram]
+$results setPlacementStatus PLACED
+$results setLocation [[$store getBBox] xMin] [[$store getBBox] yMin]
+$results setPlacementStatus FIRM
+
+# one cell's ground pin taken off its net
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_nor2_1 [[$inst getMaster] getName]]} {
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] eq "GROUND"} { $iterm disconnect }
+    }
+    break
+  }
+}
+
 write_db $::env(FLOW_BUILD)/floorplan_bad.odb
