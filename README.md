@@ -12,8 +12,13 @@ with eight SRAM macros, as the level `mbist`.
 ## Status
 
 The design is **not signed off**. The RTL, the testbench, the constraints and
-the flow through placement are complete at full size. Clock tree, routing,
-GDS and the whole sign-off run are open, and RTL freeze is not declared.
+the flow through placement are complete at full size, and the placed design
+meets setup and hold with ideal clocks. The back-end stages (clock tree,
+global and detailed route, fill, ECO, final views) exist and have been run
+only through global route on an earlier trial database (run r10). GDS and the
+whole sign-off run are open, and RTL freeze is not declared. The placement
+figures of r09 were reproduced unchanged at commit 4a9570b, which adds the
+supply connection of placed cells.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
@@ -24,7 +29,9 @@ GDS and the whole sign-off run are open, and RTL freeze is not declared.
 | Scan | 8 chains, chain 0 `apb_clk` only | 8 chains, chain 0 484 `apb_clk` flops, chains 1 to 7 1,198 or 1,199 `test_clk` flops | r09, 6fa241d |
 | Slew at macro pins | Liberty limits | 8 row-table pins over 0.60 ns, worst 0.76 ns | r09, 6fa241d |
 | Testbench | every run passes | 10 of 10 runs pass | sign-off bench, 6fa241d |
-| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | both pass | sign-off, MUTCOMMIT |
+| Coverage | 90% of lines and branches | 99.1% of lines, 98.7% of branches | sign-off, 4a9570b |
+| Mutants | 26 of 30 and 14 of 20 caught | 30 of 30 and 18 of 20, two survivors listed | sign-off, 5d15794 |
+| Global route | no overflow | 0 overflow, setup WNS -0.183 ns, hold WNS -0.072 ns fast (depth-8 trial database) | r10, 6fa241d scripts |
 | Setup and hold in both modes after routing, IR drop, DRC, LVS | no violation, 3% per rail | not run | |
 
 What is open stands in `signoff/pending`, each row with its figure.
