@@ -34,7 +34,12 @@ set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
+# a fresh session has no global routes, which the resizer builds its buffer
+# trees on, so the routed nets are globally routed again first; nets that keep
+# their wires keep them in detailed route
+global_route -congestion_iterations 30
 global_route -start_incremental
+repair_design
 repair_timing -setup -repair_tns 100
 remove_rebuffer_chains
 repair_timing -hold -hold_margin 0.05
