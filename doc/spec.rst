@@ -846,11 +846,12 @@ Floorplan
 Outline
 ~~~~~~~
 
-The block is a strip between the SoC's two SRAM clusters, with an outline of
-4:1 and its long side east-west. The outline is fixed at RTL freeze from 52%
-utilization of cells and macros over the core. RTL freeze has not been
-declared, so the outline below is the estimate and will be fixed then from the
-synthesized area.
+The block is a strip between the SoC's two SRAM clusters, with a 4:1 outline
+and its long side east-west. The outline is fixed at RTL freeze from 52%
+utilization of cells and macros over the core. RTL freeze is declared (section
+RTL freeze), and the outline below is fixed.
+
+The first estimate, made before any RTL existed, was:
 
 .. list-table::
    :header-rows: 1
@@ -871,17 +872,43 @@ synthesized area.
    * - Core at 52%
      - 1,331,406 / 0.52 = 2,560,396 um²
 
-At 4:1 the core is 2 × √2,560,396 = 3,200 um long and 800 um high, or 3,205 ×
-801 um when rounded up to whole rows of 3.78 um. The coordinates below refer
-to this core. Without the macros, the cells fill 705,200 / (2,560,396 −
-626,206) = 36% of the remaining area, which leaves room for the channels and
-the 767 pins.
+At 4:1 that core would be 2 × √2,560,396 = 3,200 um long and 800 um high.
 
-The flow applies the same rule to the synthesized netlist, with the scan flops'
-growth added. At ``FAIL_QUEUE_DEPTH`` 4 (run r08) the cells take 711,352 um²
-and the scan swap adds 128,735 um², so the core is 3,372.00 × 842.94 um at
-51.6%. The outline is fixed from this rule at RTL freeze, which is not yet
-declared. The macro band keeps the proportions of the table below.
+The fixed outline is derived from the frozen netlist (``FAIL_QUEUE_DEPTH`` 4),
+synthesized and with its flops counted as their scan twins:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Item
+     - Area
+   * - Cells, without the ABC buffers that the flow removes
+     - 712,183 um²
+   * - Growth of 8,871 flops to their scan twins
+     - 128,764 um²
+   * - Eight macros
+     - 626,207 um²
+   * - Cells and macros
+     - 1,467,154 um²
+   * - Core at 52%
+     - 1,467,154 / 0.52 = 2,821,450 um²
+
+The die is 4:1, with margins of 10.08 um east and west and 11.34 um north and
+south between die and core. The core holds whole rows of 3.78 um and whole
+sites of 0.48 um. For a core of n rows the core is H = 3.78 n high, the die is
+H + 22.68 high and 4 (H + 22.68) wide, and the core is 4 H + 70.56 wide, which
+is a whole number of sites only for even n. The least even n whose core holds
+2,821,450 um² is 220:
+
+* core 3,396.96 × 831.60 um = 2,824,912 um², utilization 1,467,154 /
+  2,824,912 = 51.9%;
+* die 3,417.12 × 854.28 um, aspect 4.000.
+
+n = 218 gives 3,366.72 × 824.04 = 2,774,281 um², too small. The flow
+(``flow/floorplan.tcl``) uses these figures and stops if a netlist needs over
+2% more core than they give. The macro band keeps the proportions of the
+table below.
 
 Macro band
 ~~~~~~~~~~
@@ -1086,3 +1113,14 @@ fail bursts at depth 4 is printed by the limits run of the testbench.
 
 The sign-off limit on cells is 64,000. It is twice the 32,000 of the first
 plan and is kept as written.
+
+RTL freeze
+~~~~~~~~~~
+
+RTL freeze is declared on the RTL of commit 6fa241d, the last change to
+``rtl/``. The frozen netlist has 41,223 cells without ABC buffers (58,101
+with them) and 8,871 flops, at ``FAIL_QUEUE_DEPTH`` 4, and the outline is
+fixed from it (section Outline). From here on an RTL change
+needs a reason from a report, a review or a failing test, and is recorded
+with it; the outline stays fixed unless the netlist needs over 2% more core
+than it gives.

@@ -7,17 +7,23 @@ set_thread_count $::env(NUM_CORES)
 # only, so those serve the fast corner
 set cell_views {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C}
 set sram_views {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C}
-set rc_rules {slow max typ nom fast min}
 read_liberty $kit/lib/sg13g2_stdcell_[dict get $cell_views $corner].lib
 foreach lib [glob $kit/lib/RM_IHPSG13_*_[dict get $sram_views $corner].lib] {
   read_liberty $lib
 }
 read_db $::env(EXTRACT_DB)
 
-# extraction with the kit's rules, max rc at the slow corner and min at the fast
+# extraction as sign-off does it: the platform's OpenRCX rules, the cut
+# resistances that sign-off sets, and 11% more resistance and capacitance at the
+# slow corner, 11% less at the fast one
+set rc_factor [dict get {slow 1.11 typ 1.0 fast 0.89} $corner]
+foreach {layer ohms} {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
+  [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+}
 define_process_corner -ext_model_index 0 $corner
 extract_parasitics -ext_model_file \
-  $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/ihp-sg13g2.[dict get $rc_rules $corner].magic.rules
+  $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+adjust_rc -res_factor $rc_factor -cc_factor $rc_factor -gndc_factor $rc_factor
 file mkdir [file dirname $::env(EXTRACT_SPEF)]
 write_spef $::env(EXTRACT_SPEF)
 read_spef $::env(EXTRACT_SPEF)

@@ -47,19 +47,28 @@ foreach inst [$block getInsts] {
   }
 }
 
-# outline
-# the core is sized once from 52% utilization and kept 4:1, long side east-west
+# outline, fixed at RTL freeze (specification, section Outline)
+# the frozen netlist gives 712,183 um2 of cells, 128,764 um2 of scan growth and
+# 626,207 um2 of macros, 1,467,154 um2 in all, so 52% utilization needs a core of
+# 2,821,450 um2. The die is 4:1, long side east-west, with margins of 10.08 and
+# 11.34 um; with whole rows of 3.78 um and sites of 0.48 um that takes an even
+# row count, and 220 rows is the least that holds the area: core 3,396.96 x
+# 831.60 um, die 3,417.12 x 854.28 um, 51.9%. The outline no longer follows the
+# netlist; the report gives the utilization that the netlist reaches in it.
 set utilization 0.52
-set aspect 4.0
 set site_width 0.48
 set row_height 3.78
 set margin_x 10.08
 set margin_y 11.34
-set core_area [expr {($cell_area + $scan_growth + $macro_area) / $utilization}]
-set core_height [expr {ceil(sqrt($core_area / $aspect) / $row_height) * $row_height}]
-set core_width [expr {ceil($aspect * $core_height / $site_width) * $site_width}]
+set core_width 3396.96
+set core_height 831.60
 set die_width [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]
+set needed [expr {($cell_area + $scan_growth + $macro_area) / $utilization}]
+if {$core_width * $core_height < 0.98 * $needed} {
+  puts "FLOORPLAN: the netlist needs [format %.0f $needed] um2 of core at 52%, over 2% more than the fixed outline holds"
+  exit 1
+}
 
 initialize_floorplan -site CoreSite \
   -die_area [list 0 0 $die_width $die_height] \

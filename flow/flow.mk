@@ -14,7 +14,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/
        WORK_HOME=$(abspath $(FLOW_BUILD))/orfs KIT_DIR=$(abspath $(KIT_DIR)) SDC_FILE=$(abspath $(SDC_FILE))
 ORFS_RESULTS = $(FLOW_BUILD)/orfs/results/ihp-sg13g2/mbist/base
 RTL = $(sort $(wildcard rtl/*.sv))
-COMMON = flow/setup.tcl flow/stage.sh $(SDC_FILE)
+COMMON = flow/setup.tcl flow/wire_rc.tcl flow/stage.sh $(SDC_FILE)
 
 .PHONY: kit synth floorplan pins scan pdn place stitch repair flow flow-rebuild check-floorplan check-floorplan-bad
 

@@ -1,3 +1,4 @@
+set flow_dir [file normalize [file dirname [info script]]]
 set build $::env(FLOW_BUILD)
 set kit $::env(KIT_DIR)
 set_thread_count $::env(NUM_CORES)
@@ -26,7 +27,7 @@ close $dont_use_file
 
 proc load_stage {name} {
   read_db $::build/$name.odb
-  source $::env(PLATFORM_DIR)/setRC.tcl
+  source $::flow_dir/wire_rc.tcl
   set_dont_use $::dont_use_cells
 }
 

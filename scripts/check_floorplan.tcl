@@ -68,10 +68,11 @@ set die_height [um [$die dy]]
 set core_box [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]
 
 # outline
-set aspect [expr {double([$core dx]) / [$core dy]}]
-puts [format "core %.2f x %.2f um, aspect %.3f" [um [$core dx]] [um [$core dy]] $aspect]
+set aspect [expr {double([$die dx]) / [$die dy]}]
+puts [format "die %.2f x %.2f um, aspect %.3f; core %.2f x %.2f um" $die_width $die_height $aspect \
+  [um [$core dx]] [um [$core dy]]]
 if {abs($aspect - $aspect_target) > $aspect_target * $aspect_tolerance} {
-  fail outline [format "core aspect %.3f, target %.1f with the long side east-west" $aspect $aspect_target]
+  fail outline [format "die aspect %.3f, target %.1f with the long side east-west" $aspect $aspect_target]
 }
 
 # macros

@@ -50,7 +50,19 @@ foreach macro {
   read_liberty -corner $corner $kit/lib/${macro}_${sram_view}.lib
 }
 read_db $db
-source $platform/setRC.tcl
+# extracted parasitics of a routed database (PORT_SKEW_SPEF, with %c for the
+# corner), read before the sdc as sign-off does; otherwise placement estimates
+set spef [setting PORT_SKEW_SPEF ""]
+if {$spef ne ""} {
+  set spef [string map [list %c $corner] $spef]
+  if {![file exists $spef]} {
+    puts "PORT SKEW FAIL: no parasitics $spef"
+    exit 1
+  }
+  read_spef $spef
+} else {
+  source $platform/setRC.tcl
+}
 
 # a clock port that drives more sinks than the fanout limit has no tree yet
 set block [ord::get_db_block]
@@ -62,7 +74,7 @@ if {[setting PORT_SKEW_PROPAGATE 0]} { set tree 1 }
 set ::clock_tree_built $tree
 if {![info exists ::env(SIGNOFF_MODE)]} { set ::env(SIGNOFF_MODE) func }
 source [setting SDC_FILE constraints/mbist.sdc]
-estimate_parasitics -placement
+if {$spef eq ""} { estimate_parasitics -placement }
 set clocking [expr {$tree ? "propagated" : "ideal"}]
 
 # optional planted latencies and the like

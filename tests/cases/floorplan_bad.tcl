@@ -61,4 +61,8 @@ foreach inst [$block getInsts] {
   }
 }
 
+# the die drawn 200 um wider to the east, off its 4:1 aspect
+set die [$block getDieArea]
+$block setDieArea [odb::new_Rect [$die xMin] [$die yMin] [expr {[$die xMax] + 200 * $dbu}] [$die yMax]]
+
 write_db $::env(FLOW_BUILD)/floorplan_bad.odb
