@@ -330,8 +330,10 @@ Scan and test
      - Scan shift enable. Also enables every clock gate.
    * - ``scan_mode``
      - in
-     - Scan mode. Bypasses the reset synchronizers and forces ``busN_me``,
-       ``busN_we``, ``busN_re`` and ``fuse_valid`` low.
+     - Scan mode. Bypasses the reset synchronizers, forces ``busN_me``,
+       ``busN_we``, ``busN_re`` and ``fuse_valid`` low, and holds the eight
+       internal macros idle, so that a scan sequence leaves the program store
+       as it was.
 
 In functional use ``scan_en`` and ``scan_mode`` are 0. After a scan sequence
 the test domain must be reset before a run.

@@ -988,8 +988,16 @@ metastable after capture passes through another flop before it reaches
 ``scan_out``. In ``scan_mode`` the reset synchronizers are bypassed, and an AND
 gate after each port register forces ``busN_me``, ``busN_we``, ``busN_re`` and
 ``fuse_valid`` low, because those registers shift arbitrary data. This gate is
-the only logic between a port register and its pin. After a scan sequence the
-test domain is reset before a run.
+the only logic between a port register and its pin. In the same way
+``scan_mode`` holds the chip, write and read enables of the eight macros low at
+their pins, so that shift writes nothing into them: the program store keeps
+its program through a scan sequence, and the other macros keep what they held.
+After a scan sequence the test domain is reset before a run.
+
+This gate on the macros was added after RTL freeze. Its reason is a failing
+test: the gate-level run of ``+test=hazards`` (seed 10) on the stitched netlist
+found a first element read from a program store that the shift had written,
+while the synthesized netlist, which has no chains, passed the same run.
 
 Cell list
 ---------
@@ -1124,3 +1132,17 @@ fixed from it (section Outline). From here on an RTL change
 needs a reason from a report, a review or a failing test, and is recorded
 with it; the outline stays fixed unless the netlist needs over 2% more core
 than it gives.
+
+Changes after freeze:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Reason
+     - Netlist after it
+   * - ``scan_mode`` holds the enables of the eight macros low (section Test)
+     - failing test: gate-level ``+test=hazards`` (seed 10) on the stitched
+       netlist read a program store written by shift
+     - 41,147 cells without ABC buffers (58,003 with them), 8,878 flops;
+       52.0% in the fixed outline

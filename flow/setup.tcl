@@ -35,10 +35,16 @@ proc load_stage {name} {
 # the shift paths get hold repair; sign-off holds it by case analysis in each mode.
 # its own setup paths are dropped, because from apb_clk they meet the crossing
 # bound after a half-period input delay, which no path can
+#
+# the flow also holds every net to 0.8 ns of slew, below Liberty's limits, which
+# sign-off keeps: a gate with a slow input gives a slow output even on a short
+# net, and the first placement of run r13 left two row-table address pins at 0.72 and
+# 0.77 ns, over their 0.60 ns limit, behind a nand3b_1 at 1.36 ns
 proc read_constraints {} {
   uplevel #0 [list source $::env(SDC_FILE)]
   unset_case_analysis [get_ports scan_en]
   set_false_path -setup -from [get_ports scan_en]
+  set_max_transition 0.8 [current_design]
 }
 
 # the placers treat soft blockages as a density target only, so the channels are

@@ -364,6 +364,7 @@ module mbist #(
   // shared units
   mbist_sequencer u_sequencer (
     .clk             (test_clk),
+    .scan_mode       (scan_mode),
     .rst_n           (test_rst_n_synced),
     .run_start       (run_start),
     .run_abort       (run_abort),
@@ -385,6 +386,7 @@ module mbist #(
 
   mbist_allocator u_allocator (
     .clk             (test_clk),
+    .scan_mode       (scan_mode),
     .rst_n           (test_rst_n_synced),
     .run_start       (run_start),
     .run_abort       (run_abort),
@@ -434,6 +436,7 @@ module mbist #(
 
   mbist_log u_log (
     .clk            (test_clk),
+    .scan_mode      (scan_mode),
     .rst_n          (test_rst_n_synced),
     .run_start      (run_start),
     .log_valid      (log_valid),

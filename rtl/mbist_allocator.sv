@@ -1,5 +1,6 @@
 module mbist_allocator (
   input  logic        clk,
+  input  logic        scan_mode,
   input  logic        rst_n,
   input  logic        run_start,
   input  logic        run_abort,
@@ -451,6 +452,7 @@ module mbist_allocator (
 
   mbist_sram_256x64 u_results (
     .clk  (clk),
+    .scan_mode (scan_mode),
     .me   (table_me),
     .we   (table_write),
     .re   (serve_link || serve_window),

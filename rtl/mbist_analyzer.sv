@@ -2,6 +2,7 @@ module mbist_analyzer #(
   parameter logic [1:0] BUS_INDEX = 2'd0
 ) (
   input  logic        clk,
+  input  logic        scan_mode,
   input  logic        rst_n,
   input  logic        run_start,
   input  logic        run_abort,
@@ -269,6 +270,7 @@ module mbist_analyzer #(
 
   mbist_sram_512x16 u_row_table (
     .clk  (clk),
+    .scan_mode (scan_mode),
     .me   (table_me),
     .we   (table_we),
     .re   (table_re),

@@ -374,6 +374,7 @@ module mbist_bus #(
     .BUS_INDEX (BUS_INDEX)
   ) u_analyzer (
     .clk               (analyzer_clk),
+    .scan_mode         (scan_mode),
     .rst_n             (rst_n),
     .run_start         (run_start_q),
     .run_abort         (run_abort_q),

@@ -1,5 +1,6 @@
 module mbist_log (
   input  logic         clk,
+  input  logic         scan_mode,
   input  logic         rst_n,
   input  logic         run_start,
   input  logic [3:0]   log_valid,
@@ -191,6 +192,7 @@ module mbist_log (
 
   // log macros
   mbist_sram_2p_512x32 u_log_lo (
+    .scan_mode    (scan_mode),
     .write_clk    (clk),
     .write_enable (write_enable),
     .write_addr   (write_addr),
@@ -202,6 +204,7 @@ module mbist_log (
   );
 
   mbist_sram_2p_512x32 u_log_hi (
+    .scan_mode    (scan_mode),
     .write_clk    (clk),
     .write_enable (write_enable),
     .write_addr   (write_addr),

@@ -1,5 +1,6 @@
 module mbist_sequencer (
   input  logic        clk,
+  input  logic        scan_mode,
   input  logic        rst_n,
   input  logic        run_start,
   input  logic        run_abort,
@@ -45,6 +46,7 @@ module mbist_sequencer (
   // program store
   mbist_sram_64x64 u_program_store (
     .clk  (clk),
+    .scan_mode (scan_mode),
     .me   (store_me),
     .we   (store_we),
     .re   (store_re),

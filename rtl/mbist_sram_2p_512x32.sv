@@ -1,4 +1,5 @@
 module mbist_sram_2p_512x32 (
+  input  logic        scan_mode,
   input  logic        write_clk,
   input  logic        write_enable,
   input  logic [8:0]  write_addr,
@@ -9,12 +10,14 @@ module mbist_sram_2p_512x32 (
   output logic [31:0] read_data
 );
 
+  // scan_mode holds the macro idle, because the registers that drive its
+  // pins shift arbitrary data; shift then writes nothing into it
   logic [31:0] write_port_dout;
 
   RM_IHPSG13_2P_512x32_c2_bm_bist u_sram (
     .A_CLK       (write_clk),
-    .A_MEN       (write_enable),
-    .A_WEN       (write_enable),
+    .A_MEN       (write_enable && !scan_mode),
+    .A_WEN       (write_enable && !scan_mode),
     .A_REN       (1'b0),
     .A_ADDR      (write_addr),
     .A_DIN       (write_data),
@@ -30,9 +33,9 @@ module mbist_sram_2p_512x32 (
     .A_BIST_DIN  ('0),
     .A_BIST_BM   ('0),
     .B_CLK       (read_clk),
-    .B_MEN       (read_enable),
+    .B_MEN       (read_enable && !scan_mode),
     .B_WEN       (1'b0),
-    .B_REN       (read_enable),
+    .B_REN       (read_enable && !scan_mode),
     .B_ADDR      (read_addr),
     .B_DIN       ('0),
     .B_DLY       (1'b1),

@@ -1,5 +1,6 @@
 module mbist_sram_512x16 (
   input  logic        clk,
+  input  logic        scan_mode,
   input  logic        me,
   input  logic        we,
   input  logic        re,
@@ -9,11 +10,13 @@ module mbist_sram_512x16 (
   output logic [15:0] dout
 );
 
+  // scan_mode holds the macro idle, because the registers that drive its
+  // pins shift arbitrary data; shift then writes nothing into it
   RM_IHPSG13_1P_512x16_c2_bm_bist u_sram (
     .A_CLK       (clk),
-    .A_MEN       (me),
-    .A_WEN       (we),
-    .A_REN       (re),
+    .A_MEN       (me && !scan_mode),
+    .A_WEN       (we && !scan_mode),
+    .A_REN       (re && !scan_mode),
     .A_ADDR      (addr),
     .A_DIN       (din),
     .A_DLY       (1'b1),

@@ -10,3 +10,4 @@ r08,repair,-0.170,-0.264,0.031,not recorded,not run,1554099,55,57855,41071,52629
 r09,repair,0.483,0.000,0.030,0.193 (last reported global placement iteration),not run,1555483,55,58101,41223,52831,sent counter counts one cycle late; setup met with ideal clocks; 8 row-table address pins over the 0.60 ns slew limit
 r10,global route (trial of the r06 database),-0.183,-0.610,-0.072,0 (global route),not read,,,62505,43875,,clock tree and global route on the depth-8 database; one detailed route completed (0 antenna violations) and its script stopped on a report line
 r11,final (trial of the r06 database),-10.54,-2384,-0.026,0 (global route),0 router violations,,,62505,43875,58735,routed to GDS; extraction gives about three times the wire capacitance that setRC.tcl assumes
+r12,route (extracted),-1.975,-155.248,-0.076,0 (global route),0 router violations,1646444 (clock tree),58 (clock tree),58101,41223,,extraction as sign-off does it; fixed outline; gatesim fails on the stitched netlist (scan shift writes the program store); Metal5 capacitance twice the estimate
