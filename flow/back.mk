@@ -10,7 +10,7 @@ GDS_LEFS = $(KIT_DIR)/lef/sg13g2_tech.lef $(KIT_DIR)/lef/sg13g2_stdcell.lef $(SR
 GDS_FILES = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
   $(patsubst %.lef,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/%.gds,$(notdir $(SRAM_LEFS)))
 
-.PHONY: cts grt route fill eco final gds
+.PHONY: cts grt route fill eco eco-pins final gds
 
 cts: repair
 	@$(STAGE) 9_cts 8_repair "$(OPENROAD) flow/cts.tcl" flow/cts.tcl $(BACK)
@@ -33,8 +33,16 @@ fill: route
 eco: fill
 	@$(STAGE) 13_eco 12_fill "$(OPENROAD) flow/eco.tcl" flow/eco.tcl $(BACK)
 
-final: eco
-	@$(STAGE) 14_final 13_eco "$(OPENROAD) flow/final.tcl \
+# second ECO round: buffers beside macro and register clock pins whose slew the
+# first round's repair leaves over their limits, judged on its extraction
+eco-pins: eco
+	@$(STAGE) 13b_pins 13_eco "$(call extract,$(FLOW_BUILD)/13_eco.odb,$(FLOW_BUILD)/spef/13_eco,slow,13_eco) \
+	  && $(call extract,$(FLOW_BUILD)/13_eco.odb,$(FLOW_BUILD)/spef/13_eco,fast,13_eco) \
+	  && $(OPENROAD) flow/eco_pins.tcl" \
+	  flow/eco_pins.tcl flow/extract.tcl $(BACK)
+
+final: eco-pins
+	@$(STAGE) 14_final 13b_pins "$(OPENROAD) flow/final.tcl \
 	  && EXTRACT_SDC=$(FINAL)/mbist.sdc $(call extract,$(FINAL)/final.odb,$(FINAL)/mbist,slow,14_final) \
 	  && $(call extract,$(FINAL)/final.odb,$(FINAL)/mbist,typ,14_final) \
 	  && $(call extract,$(FINAL)/final.odb,$(FINAL)/mbist,fast,14_final) \

@@ -1,5 +1,5 @@
 source [file dirname [info script]]/setup.tcl
-load_stage 13_eco
+load_stage 13b_pins
 set final $build/final
 file mkdir $final
 

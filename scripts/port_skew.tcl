@@ -61,7 +61,33 @@ if {$spef ne ""} {
   }
   read_spef $spef
 } else {
-  source $platform/setRC.tcl
+  # the flow's wire estimates (flow/wire_rc.tcl), which name the corners slow
+  # and fast: this session has one corner, so the calls for it are kept and
+  # the others dropped; the typical corner takes the slow figures over 1.11
+  set port_corner $corner
+  set wanted [dict get {slow slow typ slow fast fast} $corner]
+  set scale [expr {$corner eq "typ" ? 1 / 1.11 : 1.0}]
+  rename set_layer_rc flow_set_layer_rc
+  rename set_wire_rc flow_set_wire_rc
+  foreach command {set_layer_rc set_wire_rc} {
+    proc $command {args} [string map [list @COMMAND@ $command] {
+      set index [lsearch -exact $args -corner]
+      if {[lindex $args [expr {$index + 1}]] ne $::wanted} { return }
+      set args [lreplace $args $index [expr {$index + 1}] -corner $::port_corner]
+      foreach key {-resistance -capacitance} {
+        set at [lsearch -exact $args $key]
+        if {$at >= 0} { lset args [expr {$at + 1}] [expr {[lindex $args [expr {$at + 1}]] * $::scale}] }
+      }
+      flow_@COMMAND@ {*}$args
+    }]
+  }
+  source [file dirname [info script]]/../flow/wire_rc.tcl
+  rename set_layer_rc {}
+  rename set_wire_rc {}
+  rename flow_set_layer_rc set_layer_rc
+  rename flow_set_wire_rc set_wire_rc
+  # wire_rc.tcl loops over a variable of the same name
+  set corner $port_corner
 }
 
 # a clock port that drives more sinks than the fanout limit has no tree yet

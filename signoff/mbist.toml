@@ -1,6 +1,10 @@
 include = "signoff/mbist.limits.toml"
 design = "design.json"
 
+# a flat block of about 60,000 cells and eight macros on a 2.9 mm2 die: every
+# tool gets three times its default time-out
+patience = 3
+
 [vars]
 sram = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib"
 
@@ -42,6 +46,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after placement, and scan_out is tied low in the RTL; with scan_en low every flop takes its functional input"
 
+# the apb address is a byte address of 32-bit registers: bits 1:0 are ignored
+# (Adapazari-MBIST interface, section APB)
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "APB byte address of 32-bit registers; the interface ignores bits 1:0"
+
 # resets
 [[crossing]]
 scheme = "reset"
@@ -74,5 +85,5 @@ reason = "ready flag, idle, done and window acknowledge toggles, and the Gray lo
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_test_ctrl.done_aborted", "u_test_ctrl.window_rdata", "u_test_ctrl.window_error"]
+from = ["u_test_ctrl.done_aborted", "u_test_ctrl.window_rdata"]
 reason = "held in the test domain and read by the apb domain only after the synchronized done or window acknowledge toggle"
