@@ -11,3 +11,5 @@ r09,repair,0.483,0.000,0.030,0.193 (last reported global placement iteration),no
 r10,global route (trial of the r06 database),-0.183,-0.610,-0.072,0 (global route),not read,,,62505,43875,,clock tree and global route on the depth-8 database; one detailed route completed (0 antenna violations) and its script stopped on a report line
 r11,final (trial of the r06 database),-10.54,-2384,-0.026,0 (global route),0 router violations,,,62505,43875,58735,routed to GDS; extraction gives about three times the wire capacitance that setRC.tcl assumes
 r12,route (extracted),-1.975,-155.248,-0.076,0 (global route),0 router violations,1646444 (clock tree),58 (clock tree),58101,41223,,extraction as sign-off does it; fixed outline; gatesim fails on the stitched netlist (scan shift writes the program store); Metal5 capacitance twice the estimate
+r13,final (first ECO round) and whole sign-off,0.356,0.000,0.055,0 (global route),0 (sign-off drc; 0 router violations),1039920,59.0,58003,41147,58009,SIGNOFF FAIL: structure and crossings (configuration); two macro pin slews and two register clock pin slews over their limits; every timing item passed
+r14,final (second ECO round) and whole sign-off,0.348,0.000,0.053,0 (global route),0 (sign-off drc; 0 router violations),1040361,59.0,58003,41147,58045,SIGNOFF PASS; 23 macro pins and 2 register clock pins buffered by the second ECO round

@@ -7,34 +7,49 @@ spare columns, and sends one 64-bit fuse word per memory to the fuse
 controller. It is closed flat in IHP SG13G2 on a reduced, approved cell list,
 with eight SRAM macros, as the level `mbist`.
 
-![Placement of run r09](runs/r09/placement.png)
+![Layout of run r14](runs/r14/layout.png)
 
 ## Status
 
-The design is **not signed off**. The RTL, the testbench, the constraints and
-the flow through placement are complete at full size, and the placed design
-meets setup and hold with ideal clocks. The back-end stages (clock tree,
-global and detailed route, fill, ECO, final views) exist and have been run
-only through global route on an earlier trial database (run r10). GDS and the
-whole sign-off run are open, and RTL freeze is not declared. The placement
-figures of r09 were reproduced unchanged at commit 4a9570b, which adds the
-supply connection of placed cells.
+The design is **signed off**: the whole sign-off run of r14 ended in
+**SIGNOFF PASS**. RTL freeze is declared (specification,
+section RTL freeze), with one change after it, recorded there with its reason.
+The outline is fixed from 52% utilization with a 4:1 die: core 3,396.96 x
+831.60 um, die 3,417.12 x 854.28 um (specification, section Outline).
+
+The full design has been taken through placement, clock tree, global and
+detailed routing, two ECO rounds, fill and GDS, and a whole sign-off run has
+been made on that GDS. In run r14 every check passed, in both modes (`func`,
+`shift`) at all three corners; frozen, rebuilt, levels, faults and record had
+nothing to judge. A `--release` run has not been made. Still open, as the
+project's own rows of `signoff/pending`: the specification's cell limit
+(64,000) is twice the 32,000 of the requirements and is kept as written; the
+design is 41,147 cells against the planned 32,000; and two mutant survivors
+are believed equivalent but not proved.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| March C- over 512 words | 5,120 cycles | 5,120 cycles (`bench_march_cycles`) | sign-off bench, 6fa241d |
-| Test clock | 8.695 ns at slow_1p08V_125C, 5% OCV, 0.26 ns uncertainty | placed, ideal clocks: setup WNS +0.483 ns, hold WNS +0.041 ns slow and +0.030 ns fast | r09, 6fa241d |
-| Size | about 32,000 cells | 41,223 cells without ABC buffers at `FAIL_QUEUE_DEPTH` 4 (8,871 flops), 52,831 placed | r09, 6fa241d |
-| Utilization at the floorplan | 52%, 4:1 outline | 51.6%, core 3,372.00 x 842.94 um | r09, 6fa241d |
-| Scan | 8 chains, chain 0 `apb_clk` only | 8 chains, chain 0 484 `apb_clk` flops, chains 1 to 7 1,198 or 1,199 `test_clk` flops | r09, 6fa241d |
-| Slew at macro pins | Liberty limits | 8 row-table pins over 0.60 ns, worst 0.76 ns | r09, 6fa241d |
-| Testbench | every run passes | 10 of 10 runs pass | sign-off bench, 6fa241d |
-| Coverage | 90% of lines and branches | 99.1% of lines, 98.7% of branches | sign-off, 4a9570b |
-| Mutants | 26 of 30 and 14 of 20 caught | 30 of 30 and 18 of 20, two survivors listed | sign-off, 5d15794 |
-| Global route | no overflow | 0 overflow, setup WNS -0.183 ns, hold WNS -0.072 ns fast (depth-8 trial database) | r10, 6fa241d scripts |
-| Setup and hold in both modes after routing, IR drop, DRC, LVS | no violation, 3% per rail | not run | |
+| March C- over 512 words | 5,120 cycles | 5,120 cycles (`bench_march_cycles`) | r14 |
+| Test clock, functional mode | 8.695 ns, 5% OCV, 0.26 ns uncertainty, all corners | setup slack +0.348 ns (slow), hold slack +0.053 ns (fast), extracted | r14 |
+| Scan shift mode | 40 ns | setup slack +3.343 ns, hold slack +0.053 ns | r14 |
+| Size | about 32,000 cells | 41,147 cells without ABC buffers (58,003 with them), 8,878 flops; 58,053 cells after routing and both ECO rounds | r13, r14 |
+| Utilization | 52%, 4:1 outline | 52.0% at the floorplan; 59.0% of the core after routing (cells, macros, repair and tree) | r13, r14 |
+| Scan | 8 chains, chain 0 `apb_clk` only | chain 0 484 `apb_clk` flops, chains 1 to 7 1,199 or 1,200 `test_clk` flops; a shift through every chain of the final netlist returns its pattern | r14 |
+| Port registers | within 300 ps of the mean clock arrival | worst 249 ps (own script, extracted); sign-off's `port_skew_ns` 0.240 ns | r14 |
+| Routing | Metal1 to Metal5, no violation | 0 router violations, 0 antennas, 3,542,021 um of wire | r14 |
+| DRC, LVS | no marker, clean | DRC 0 markers, main and extra rules; LVS 13 of 13 items clean (the macros as black boxes) | r14 |
+| IR drop | 3% per rail | 0.18% (2.1 mV), fed over the TopMetal1 pins | r14 |
+| Power, bench workload | none set | 65.7 mW | r14 |
+| Testbench | every run passes | 10 of 10 runs on the RTL; gate-level runs pass on the synthesized and final netlists | r14 |
+| Coverage | 90% of lines and branches | 99.1% of lines, 98.7% of branches | r14 |
+| Mutants | 26 of 30 and 14 of 20 caught | 30 of 30 and 18 of 20, two survivors listed | r14 |
 
-What is open stands in `signoff/pending`, each row with its figure.
+The figures of r14 come from `signoff run signoff/mbist.toml` on commit
+a8ecb39, and from the project's own scripts on the same database. What is
+open stands in `signoff/pending`, each row with its figure. The run records
+are in `runs/`: r12 (sign-off's extraction rules, the wire model, the gate-level
+failure that led to the change after freeze), r13 (the first whole sign-off
+run) and r14 (the second ECO round and the run that the table gives).
 
 ## Layout of the repository
 
@@ -45,11 +60,11 @@ What is open stands in `signoff/pending`, each row with its figure.
 | `model/` | Python reference model; `gen_cases.py` writes `tests/cases/*.hex` |
 | `tests/cases/` | generated expected results and the inputs of the project's own checks |
 | `constraints/` | `mbist.sdc`, both modes (`SIGNOFF_MODE` = `func` or `shift`) |
-| `flow/` | ORFS synthesis settings and the OpenROAD stages, `flow/flow.mk` |
-| `scripts/` | reduced cell views, cell-list check, placement check, scan shift, four-state check, port skew |
+| `flow/` | ORFS synthesis settings and the OpenROAD stages: `flow/flow.mk` to placement, `flow/back.mk` from the clock tree to GDS |
+| `scripts/` | reduced cell views, cell-list check, placement check, scan shift, four-state check, port skew, wire-model fit |
 | `signoff/` | sign-off configuration, the specification's limits, open items |
 | `doc/` | specification, interface, design review |
-| `runs/` | run table `runs/runs.csv` and a record of each run that decided something |
+| `runs/` | run table `runs/runs.csv`, a record of each run that decided something, and sign-off's figures `runs/signoff.csv` |
 
 ## Tools
 
@@ -67,24 +82,46 @@ The test command, which CI runs on every landing:
 
 It runs the model's self-check, the cell-list check on a good and a bad
 netlist, the four-state reset check, `signoff run signoff/mbist.toml --only
-lock,design,bench,mutants`, the flow through placement and repair, the
-placement check on the placed database and on a database with planted faults,
-and `signoff run --early` on the placed database.
+lock,design,bench,coverage,mutants`, the flow through placement and repair,
+the placement check on the placed database and on a database with planted
+faults, and `signoff run --early` on the placed database. On 15 cores it takes
+about half an hour.
 
-Other targets: `make flow` (synthesis to placement), `make flow-rebuild` (every
-result from committed files), `make cases` (regenerate the expected results).
-A stage is redone only when the content of its inputs changes.
+Other targets:
+
+| Target | What it does |
+|---|---|
+| `make flow` | synthesis to placement repair, and the placement check |
+| `make gds` | clock tree, global and detailed route, fill, both ECO rounds, final views and the GDS in `build/flow/final/` |
+| `make signoff` | the whole sign-off run on that GDS, into `build/signoff/mbist/` (about an hour, most of it DRC) |
+| `make scan-shift`, `make port-skew` | the own checks on the final netlist and database |
+| `make flow-rebuild` | every result from committed files |
+| `make cases` | regenerate the expected results of the bench |
+
+A stage is redone only when the content of its inputs changes. Each stage runs
+at 8 threads, which it repeats exactly at.
 
 ## Sign-off and the project's own checks
 
 `signoff run signoff/mbist.toml` is the sign-off. Only its verdict SIGNOFF
-PASS counts as signed off, and no such run has been made yet. The project's
-own scripts cover what the command does not measure:
+PASS counts as signed off. The project's own scripts cover what the command
+does not measure:
 
 | Script | What it checks | Last run |
 |---|---|---|
-| `scripts/check_cells.py` | no instance outside the approved list, 16x cells on clock nets only | every netlist the flow writes; fails on `tests/cases/bad_cells.v` as it must |
-| `scripts/check_floorplan.tcl` | utilization, outline, keep-outs, pin sides and order, macro orientation, chains, layers | r09 database; fails on the planted faults of `tests/cases/floorplan_bad.tcl` |
+| `scripts/check_cells.py` | no instance outside the approved list, 16x cells on clock nets only | every netlist the flow writes (final netlist of r14: 754 16x buffers, all on clock nets); fails on `tests/cases/bad_cells.v` as it must |
+| `scripts/check_floorplan.tcl` | utilization, die aspect, keep-outs, pin sides and order, macro orientation, chains, layers | every CI run; fails on the eight planted faults of `tests/cases/floorplan_bad.tcl` |
 | `scripts/xcheck.sh` | no control output unknown after reset, four-state (Icarus) | every CI run |
-| `scripts/scan_shift.sh NETLIST` | a shift through every chain, chain membership by clock domain | trial netlists before and after the clock tree (depth 8 RTL); not yet on a final netlist |
-| `scripts/port_skew.tcl` | port registers within 300 ps of the mean clock arrival, per port group and corner | trial clock-tree database (depth 8 RTL), with placement parasitics |
+| `scripts/scan_shift.sh NETLIST` | a shift through every chain, chain membership by clock domain | final netlist of r14; fails on broken chains |
+| `scripts/port_skew.tcl` | port registers within 300 ps of the mean clock arrival, per port group and corner | final database of r14 with extracted parasitics; failed on r13's clock-tree database when it still estimated with the platform's wire values |
+| `scripts/fit_wire_rc.py` | per-layer wire resistance and capacitance fitted to an extraction | r12's routed database; its figures are in `flow/wire_rc.tcl` |
+
+The IR-drop figure of sign-off feeds each rail over its 136 pin shapes on
+TopMetal1, where the SoC's grid joins the block; no own drop analysis stands
+beside it.
+
+Known differences between the flow and sign-off: the flow's own extraction
+(`flow/extract.tcl`) scales resistance and capacitance by 1.11 and 0.89 at the
+slow and fast corners, while sign-off scales only the capacitance, by 1.12 and
+0.88. The flow's slacks of r14 came out within 0.12 ns of sign-off's (slow
+setup +0.234 against +0.348 ns, fast hold +0.028 against +0.053 ns).
