@@ -14,16 +14,17 @@ foreach lib [glob $kit/lib/RM_IHPSG13_*_[dict get $sram_views $corner].lib] {
 read_db $::env(EXTRACT_DB)
 
 # extraction as sign-off does it: the platform's OpenRCX rules, the cut
-# resistances that sign-off sets, and 11% more resistance and capacitance at the
-# slow corner, 11% less at the fast one
-set rc_factor [dict get {slow 1.11 typ 1.0 fast 0.89} $corner]
+# resistances that sign-off sets, and one extraction for all corners whose
+# capacitance, to ground and coupling alike, sign-off scales by 1.12 at the slow
+# corner and 0.88 at the fast one (its SPEF's C_UNIT), with resistance as extracted
+set cap_factor [dict get {slow 1.12 typ 1.0 fast 0.88} $corner]
 foreach {layer ohms} {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
   [[ord::get_db_tech] findLayer $layer] setResistance $ohms
 }
 define_process_corner -ext_model_index 0 $corner
 extract_parasitics -ext_model_file \
   $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-adjust_rc -res_factor $rc_factor -cc_factor $rc_factor -gndc_factor $rc_factor
+adjust_rc -res_factor 1.0 -cc_factor $cap_factor -gndc_factor $cap_factor
 file mkdir [file dirname $::env(EXTRACT_SPEF)]
 write_spef $::env(EXTRACT_SPEF)
 read_spef $::env(EXTRACT_SPEF)

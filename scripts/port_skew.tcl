@@ -63,10 +63,11 @@ if {$spef ne ""} {
 } else {
   # the flow's wire estimates (flow/wire_rc.tcl), which name the corners slow
   # and fast: this session has one corner, so the calls for it are kept and
-  # the others dropped; the typical corner takes the slow figures over 1.11
+  # the others dropped; the typical corner takes the slow figures, whose
+  # capacitance is 1.12 times the nominal, with the capacitance over 1.12
   set port_corner $corner
   set wanted [dict get {slow slow typ slow fast fast} $corner]
-  set scale [expr {$corner eq "typ" ? 1 / 1.11 : 1.0}]
+  set scale [expr {$corner eq "typ" ? 1 / 1.12 : 1.0}]
   rename set_layer_rc flow_set_layer_rc
   rename set_wire_rc flow_set_wire_rc
   foreach command {set_layer_rc set_wire_rc} {
@@ -74,7 +75,7 @@ if {$spef ne ""} {
       set index [lsearch -exact $args -corner]
       if {[lindex $args [expr {$index + 1}]] ne $::wanted} { return }
       set args [lreplace $args $index [expr {$index + 1}] -corner $::port_corner]
-      foreach key {-resistance -capacitance} {
+      foreach key {-capacitance} {
         set at [lsearch -exact $args $key]
         if {$at >= 0} { lset args [expr {$at + 1}] [expr {[lindex $args [expr {$at + 1}]] * $::scale}] }
       }

@@ -76,3 +76,11 @@ load_ff = 20
 figure = "bench_march_cycles"
 min = 5120
 max = 5120
+
+# outline fixed at RTL freeze: 52% utilization, 4:1 die
+# (cells 712,183 + scan growth 128,764 + macros 626,207 um2) / 0.52 = 2,821,450 um2 of core;
+# on whole rows and sites with the margins: core 3,396.96 x 831.60 um, die 3,417.12 x 854.28 um
+[[goal]]
+figure = "die_area_um2"
+min = 2905000
+max = 2920000
