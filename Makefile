@@ -4,7 +4,7 @@ include flow/flow.mk
 SIGNOFF_CONFIG = signoff/mbist.toml
 SIGNOFF_CORES ?= 8
 
-.PHONY: ci test-model test-cells xcheck bench early scan-shift port-skew signoff cases
+.PHONY: ci test-model test-cells xcheck bench early scan-shift port-skew signoff cases own-checks final-cells final-floorplan hold-census
 
 # what every landing runs
 ci: test-model test-cells xcheck bench check-netlists check-floorplan check-floorplan-bad early
@@ -28,9 +28,32 @@ xcheck:
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/bench
 
-# the whole sign-off run on the routed, filled GDS
+# the whole sign-off run on the routed, filled GDS, then the own checks on the
+# same build; the target fails unless sign-off says SIGNOFF PASS and every own
+# check passes (SIGNOFF_ARGS=--record renews runs/signoff.csv)
 signoff: gds
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/mbist
+	@status=0; mkdir -p build/signoff; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out build/signoff/mbist \
+	  | tee build/signoff/mbist.log; \
+	tail -n 1 build/signoff/mbist.log | grep -q '^SIGNOFF PASS' || { echo "sign-off did not pass"; status=1; }; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
+
+# own checks on the final build, each run even when another fails
+OWN_CHECKS = scan-shift port-skew final-cells final-floorplan xcheck
+own-checks: final
+	@failed=""; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
+	echo "own checks passed: $(OWN_CHECKS)"
+
+final-cells: final
+	python3 scripts/check_cells.py $(FINAL)/final.v $(KIT_DIR)/approved_cells.txt
+
+final-floorplan: final
+	PLACED_DB=$(FINAL)/final.odb $(OPENROAD) scripts/check_floorplan.tcl
 
 # own checks on the final database and netlist: a shift through every chain, and
 # the port registers' clock arrivals against the 300 ps window with extracted parasitics
@@ -43,3 +66,8 @@ port-skew: final
 
 early: repair
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/8_repair.odb -j $(SIGNOFF_CORES) --out build/signoff/early
+
+# where the hold buffers of the final database sit, one row per chain
+hold-census: final
+	HOLD_DB=$(FINAL)/final.odb HOLD_SPEF=$(FINAL)/mbist_%c.spef HOLD_OUT=build/checks/hold_census.tsv \
+	  $(OPENROAD) scripts/hold_census.tcl

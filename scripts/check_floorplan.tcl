@@ -35,6 +35,12 @@ proc box_of {object} {
   return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
 
+proc is_filler {inst} {
+  set master [[$inst getMaster] getName]
+  return [expr {[string match sg13g2_fill_* $master] || [string match sg13g2_decap_* $master] ||
+    [string match sg13g2_antenna* $master]}]
+}
+
 proc is_repeater {inst} {
   set master [[$inst getMaster] getName]
   return [expr {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master] ||
@@ -181,7 +187,7 @@ foreach inst [$block getInsts] {
       if {$in_halo <= 5} { fail keepouts "[$inst getName] lies within $keep_out_min um of [lindex $entry 0]" }
     }
   }
-  if {![is_repeater $inst]} {
+  if {![is_repeater $inst] && ![is_filler $inst]} {
     foreach channel $channels {
       if {[overlaps $box $channel]} {
         incr in_channel
@@ -376,14 +382,20 @@ foreach net [$block getNets] {
     continue
   }
   set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    foreach layer_name [lmap shape [$wire getShapes] {expr {[$shape isVia] ? [continue] : [[$shape getTechLayer] getName]}}] {
-      if {$layer_name ni $signal_layers} {
-        fail layers "[$net getName] routed on $layer_name"
-        break
-      }
+  if {$wire eq "NULL"} { continue }
+  set paths [odb::dbWirePathItr]
+  $paths begin $wire
+  set path [odb::dbWirePath]
+  set shape [odb::dbWirePathShape]
+  set wrong ""
+  while {$wrong eq "" && [$paths getNextPath $path]} {
+    set layer_names [list [[$path cget -layer] getName]]
+    while {[$paths getNextShape $shape]} { lappend layer_names [[$shape cget -layer] getName] }
+    foreach layer_name $layer_names {
+      if {$layer_name ni $signal_layers} { set wrong $layer_name }
     }
   }
+  if {$wrong ne ""} { fail layers "[$net getName] routed on $wrong" }
 }
 
 # scan chains
@@ -420,7 +432,7 @@ proc source_of {net} {
     set master [[$inst getMaster] getName]
     if {[string match sg13g2_*gcp_* $master]} {
       set net [[$inst findITerm CLK] getNet]
-    } elseif {[string match sg13g2_buf_* $master]} {
+    } elseif {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]} {
       set net [input_net_of $inst]
     } elseif {[string match sg13g2_inv_* $master]} {
       incr inversions

@@ -61,6 +61,17 @@ foreach inst [$block getInsts] {
   }
 }
 
+# one signal net given a wire on TopMetal1
+set net [[[$block findInst u_apb.pready\$_DFFE_PN0P_] findITerm Q] getNet]
+if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+set wire [odb::dbWire_create $net]
+set encoder [odb::dbWireEncoder]
+$encoder begin $wire
+$encoder newPath [[ord::get_db_tech] findLayer TopMetal1] ROUTED
+$encoder addPoint [expr {100 * $dbu}] [expr {100 * $dbu}]
+$encoder addPoint [expr {120 * $dbu}] [expr {100 * $dbu}]
+$encoder end
+
 # the die drawn 200 um wider to the east, off its 4:1 aspect
 set die [$block getDieArea]
 $block setDieArea [odb::new_Rect [$die xMin] [$die yMin] [expr {[$die xMax] + 200 * $dbu}] [$die yMax]]
