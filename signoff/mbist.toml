@@ -18,6 +18,23 @@ name = "shift"
 sdc = ["constraints/mbist.sdc"]
 vars = { SIGNOFF_MODE = "shift" }
 
+# the cells are timed with the reduced views that the flow closes on, built by
+# scripts/cell_list.py from the installed kit's Liberty (revision 0.1.4); the
+# platform's copies that sign-off takes by default are revision 0.1.3, whose
+# input pins have one capacitance where the kit's give a range, and read about
+# 0.1 ns faster on the worst path of run r14
+[[corner]]
+name = "slow_1p08V_125C"
+lib = "build/kit/lib/sg13g2_stdcell_slow_1p08V_125C.lib"
+
+[[corner]]
+name = "typ_1p20V_25C"
+lib = "build/kit/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
+
+[[corner]]
+name = "fast_1p32V_m40C"
+lib = "build/kit/lib/sg13g2_stdcell_fast_1p32V_m40C.lib"
+
 [files]
 synth = "build/flow/1_2_yosys.v"
 odb = "build/flow/final/final.odb"
