@@ -4,10 +4,10 @@ include flow/flow.mk
 SIGNOFF_CONFIG = signoff/mbist.toml
 SIGNOFF_CORES ?= 8
 
-.PHONY: ci test-model test-cells xcheck bench early scan-shift port-skew signoff cases own-checks final-cells final-floorplan hold-census
+.PHONY: proofs ci test-model test-cells xcheck bench early scan-shift port-skew signoff cases own-checks final-cells final-floorplan hold-census
 
 # what every landing runs
-ci: test-model test-cells xcheck bench check-netlists check-floorplan check-floorplan-bad early
+ci: test-model test-cells xcheck bench proofs check-netlists check-floorplan check-floorplan-bad early
 
 test-model:
 	cd model && python3 -m unittest -q test_model
@@ -24,6 +24,10 @@ check-netlists: synth
 
 xcheck:
 	sh scripts/xcheck.sh
+
+# equivalence proofs of the two mutants that no port-visible test can kill
+proofs:
+	sh tests/proofs/run.sh
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/bench

@@ -77,7 +77,8 @@
       "+test=resets +seed=7",
       "+test=resets +seed=8",
       "+test=review +seed=9",
-      "+test=hazards +seed=10"
+      "+test=hazards +seed=10",
+      "+test=window +seed=11"
     ]
   },
   "spec": "doc/spec.rst",

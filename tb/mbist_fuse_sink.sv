@@ -12,7 +12,7 @@ module mbist_fuse_sink (
 
   localparam int WORDS = 8192;
 
-  // ready_mode: 0 random, 1 held high, 2 held low
+  // ready_mode: 0 random, 1 held high, 2 held low, 3 high for one cycle and then held low
   int          ready_mode;
   int          ready_percent;
   int unsigned state;
@@ -84,6 +84,10 @@ module mbist_fuse_sink (
     case (ready_mode)
       1: ready <= 1'b1;
       2: ready <= 1'b0;
+      3: begin
+        ready <= 1'b1;
+        ready_mode = 2;
+      end
       default: ready <= (random_next() % 100) < ready_percent;
     endcase
   end

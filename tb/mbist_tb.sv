@@ -2300,6 +2300,90 @@ module mbist_tb;
     check_log(rest, last_drops);
   endtask
 
+  // window reads against fuse-link reads of the results table
+
+  // fuse_ready rises for one cycle, offset test_clk cycles after the apb_clk edge that sends the window
+  // request. One of the offsets 0 to 7 puts the link's next table read in the cycle of the window's own
+  // request, whatever the phase of the two clocks.
+  task automatic read_against_link(input logic [13:0] address, input logic [31:0] expected, input int offset);
+    logic [31:0] data;
+    logic error;
+    logic lost;
+    int held;
+    held = u_fuse.count;
+    check(fuse_valid, $sformatf("no fuse word offered ahead of the read of %04h", address));
+    fork
+      begin
+        @(posedge apb_pclk);
+        #1;
+        raw_access(1'b0, address, 32'h0, 1'b1, data, error, lost);
+      end
+      begin
+        @(posedge apb_pclk);
+        @(posedge apb_pclk);
+        repeat (offset) @(posedge test_clk);
+        #0.1;
+        u_fuse.ready_mode = 3;
+      end
+    join
+    check(!lost && !error && data == expected,
+          $sformatf("read of %04h with a fuse word moved %0d test_clk cycles after its request: %h (pslverr %b), expected %h",
+                    address, offset, data, error, expected));
+    repeat (8) @(posedge test_clk);
+    check(u_fuse.count == held + 1, $sformatf("%0d fuse words moved by one cycle of fuse_ready", u_fuse.count - held));
+  endtask
+
+  task automatic test_window();
+    logic [63:0] word;
+    logic [13:0] address;
+    logic [31:0] expected;
+    int slot;
+    power_on();
+    u_fuse.ready_mode = 0;
+    march_c(0);
+    load_program(6);
+
+    // twenty fuse words held back
+    u_fuse.ready_mode = 2;
+    repeat (4) @(posedge test_clk);
+    for (int k = 0; k < 5; k++) begin
+      directed_setup(8, 1'b0, k);
+      execute_run(1'b0);
+    end
+    check(fuse_expected.size() == 20, $sformatf("%0d fuse words from five runs of four buses, 20 expected",
+                                                fuse_expected.size()));
+    reg_expect(RESULT_SENT, 0);
+
+    // program store words unlike any fuse word
+    for (int e = 40; e < 48; e++) begin
+      program_words[e] = {random_next(), random_next()};
+      write_store(e, program_words[e]);
+    end
+
+    for (int k = 0; k < 16; k++) begin
+      slot = k / 2;
+      if (k % 2 == 0) begin
+        address = PROGRAM_STORE + 14'(8 * (40 + slot) + 4 * (slot % 2));
+        word = program_words[40 + slot];
+      end else begin
+        address = RESULTS + 14'(8 * slot + 4 * (slot % 2));
+        word = fuse_expected[slot];
+      end
+      expected = (slot % 2 == 1) ? word[63:32] : word[31:0];
+      read_against_link(address, expected, slot);
+    end
+
+    u_fuse.ready_mode = 0;
+    wait_fuse(20000.0);
+    reg_expect(RESULT_SENT, 32'(u_fuse.count - fuse_base));
+    for (int e = 40; e < 48; e++) begin
+      read_store(e, word);
+      check(word == program_words[e], $sformatf("program store element %0d reads %h, %h was written", e, word,
+                                                program_words[e]));
+    end
+    check_store(6);
+  endtask
+
   function automatic string case_path(string name);
     string given;
     if ($value$plusargs("cases=%s", given)) return {given, "/", name, ".hex"};
@@ -2369,6 +2453,7 @@ module mbist_tb;
       "resets": test_resets();
       "review": test_review();
       "hazards": test_hazards();
+      "window": test_window();
       default: check(1'b0, $sformatf("unknown test %s", test_name));
     endcase
 
