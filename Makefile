@@ -1,5 +1,6 @@
 include flow/flow.mk
 -include flow/back.mk
+-include flow/handoff.mk
 
 SIGNOFF_CONFIG = signoff/mbist.toml
 SIGNOFF_CORES ?= 8
@@ -32,10 +33,10 @@ proofs:
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/bench
 
-# the whole sign-off run on the routed, filled GDS, then the own checks on the
+# the whole sign-off run on the routed, filled GDS and the hand-off views, then the own checks on the
 # same build; the target fails unless sign-off says SIGNOFF PASS and every own
 # check passes (SIGNOFF_ARGS=--record renews runs/signoff.csv)
-signoff: gds
+signoff: gds handoff
 	@status=0; mkdir -p build/signoff; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out build/signoff/mbist \
 	  | tee build/signoff/mbist.log; \

@@ -35,6 +35,19 @@ lib = "build/kit/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
 name = "fast_1p32V_m40C"
 lib = "build/kit/lib/sg13g2_stdcell_fast_1p32V_m40C.lib"
 
+# released hand-off views, equal to the ones that make handoff builds from the final database
+[[rebuilt]]
+committed = "views/*.lef"
+built = "build/handoff/*.lef"
+
+[[rebuilt]]
+committed = "views/*.lib"
+built = "build/handoff/*.lib"
+
+[[rebuilt]]
+committed = "views/*.csv"
+built = "build/handoff/*.csv"
+
 [files]
 synth = "build/flow/1_2_yosys.v"
 odb = "build/flow/final/final.odb"

@@ -1,0 +1,122 @@
+set final $::env(HANDOFF_FINAL)
+set mode $::env(SIGNOFF_MODE)
+set corner $::env(MODEL_CORNER)
+set output $::env(MODEL_LIB)
+set_thread_count $::env(MODEL_THREADS)
+
+# one corner a session: with several loaded, the model mixes their delays.
+# write_timing_model leaves out set_timing_derate, so the sdc's cell derates
+# come from copies of the views with their delays scaled: the early copy for min
+# paths and the late one for max paths, or the early copy alone for the output
+# arcs of the model for min analysis
+set cell_views {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C}
+set sram_views {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C}
+set views $::env(MODEL_VIEWS)
+set timing $::env(MODEL_TIMING)
+set libraries [dict get {ocv {early -min late -max} early {early ""}} $timing]
+foreach {side option} $libraries {
+  set files [list $views/sg13g2_stdcell_[dict get $cell_views $corner]_$side.lib]
+  lappend files {*}[lsort [glob $views/RM_IHPSG13_*_[dict get $sram_views $corner]_$side.lib]]
+  foreach file $files {
+    read_liberty {*}$option $file
+  }
+}
+read_db $final/final.odb
+
+# the net derates likewise come from copies of the parasitics with their
+# resistance scaled
+if {$timing eq "ocv"} {
+  read_spef -min $::env(MODEL_SPEF_EARLY)
+  read_spef -max $::env(MODEL_SPEF_LATE)
+} else {
+  read_spef $::env(MODEL_SPEF_EARLY)
+}
+
+# the model is written from the sdc less three kinds of command:
+# set_driving_cell, which write_timing_model counts into every arc of the model;
+# set_timing_derate, which it ignores, and which the views carry instead; and
+# set_load, which it takes out for the output arcs while the delays annotated
+# from the spef keep it, so that the load would be counted twice
+set source [open $::env(SDC_FILE)]
+set model_sdc $output.sdc
+set stream [open $model_sdc w]
+foreach line [split [read $source] \n] {
+  regexp {^\s*(\S*)} $line -> command
+  if {$command ni {set_driving_cell set_timing_derate set_load}} {
+    puts $stream $line
+  }
+}
+close $stream
+close $source
+
+set ::clock_tree_built 1
+source $model_sdc
+file delete $model_sdc
+
+# the slews that the driving cells give, for the arcs' first stages
+source $::env(MODEL_SLEWS)
+
+set library mbist_${mode}_$corner
+write_timing_model -library_name $library -cell_name mbist $output.raw
+
+# a bound that ignores clock latency (the resets') is written by
+# write_timing_model as a setup check less the capture clock's latency, which
+# a parent would time as the latency too late; those arcs get the data path and
+# the check alone
+if {$timing eq "ocv"} {
+  set stream [open $output.bounds w]
+  foreach port [all_inputs] {
+    set ends [find_timing_paths -from $port -path_delay max -group_path_count 1 -endpoint_path_count 1]
+    if {![llength $ends] || ![[lindex $ends 0] is_path_delay]} continue
+    foreach clock [all_clocks] {
+      set clock_port [get_full_name [lindex [get_property $clock sources] 0]]
+      foreach transition {rise fall} {
+        set ends [find_timing_paths -${transition}_from $port -to $clock -path_delay max \
+          -group_path_count 1 -endpoint_path_count 1]
+        if {![llength $ends] || ![[lindex $ends 0] is_path_delay]} continue
+        set end [lindex $ends 0]
+        set start [[[$end path] start_path] arrival]
+        set value [expr {([$end data_arrival_time] - $start + [$end margin]) * 1e9}]
+        puts $stream [format "%s %s %s %.5f" [get_full_name $port] $transition $clock_port $value]
+      }
+    }
+  }
+  close $stream
+  exec python3 [file dirname [info script]]/handoff_liberty.py bound $output.raw $output.bounds >@ stdout
+  file delete $output.bounds
+}
+
+# write_timing_model takes the outputs' arcs from max paths, which at these
+# libraries still run up to 100 ps later than the min paths (larger slews, other
+# branches); the model for min analysis is moved to the min paths' arrival, each
+# output and transition on its own
+if {$timing eq "early"} {
+  set stream [open $output.shifts w]
+  foreach port [all_outputs] {
+    foreach transition {rise fall} {
+      set arrivals {}
+      foreach delay {max min} {
+        set ends [find_timing_paths -${transition}_to $port -path_delay $delay -group_path_count 1 -endpoint_path_count 1]
+        if {[llength $ends]} { lappend arrivals [[lindex $ends 0] data_arrival_time] }
+      }
+      if {[llength $arrivals] == 2} {
+        lassign $arrivals late early
+        puts $stream [format "%s %s %.5f" [get_full_name $port] $transition [expr {($early - $late) * 1e9}]]
+      }
+    }
+  }
+  close $stream
+  exec python3 [file dirname [info script]]/handoff_liberty.py shift $output.raw $output.shifts
+  file delete $output.shifts
+}
+
+# generator line on top, and the library's comment names mode and corner
+set stream [open $output.raw]
+set text [read $stream]
+close $stream
+file delete $output.raw
+regsub {comment\s*: "";} $text "comment : \"mbist, mode $mode, corner $corner, from the final database and its extracted parasitics\";" text
+set stream [open $output w]
+puts $stream "/* generated by flow/handoff_model.tcl (write_timing_model), do not edit */"
+puts -nonewline $stream $text
+close $stream
