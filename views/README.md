@@ -85,6 +85,5 @@ clock's edge at its port. The table is written to
 
 A port group fails when a port differs by more than 30 ps, which is below the
 50 ps hold uncertainty of both clocks, or when a group that the mode times has
-no port
-timed on both sides. The groups are the APB inputs and outputs, the inputs and
+no port timed on both sides. The groups are the APB inputs and outputs, the inputs and
 outputs of each test bus, the fuse link, the scan ports and the resets.
