@@ -138,7 +138,8 @@ foreach {group entry} $groups {
     set cell [get_cells -of_objects $pin]
     set master [get_property $cell ref_name]
     if {![string match sg13g2_sdfrbpq_* $master]} {
-      if {[string match RM_* $master]} { continue }
+      # macro pins and antenna diodes end paths without a register
+      if {[string match RM_* $master] || $master eq "sg13g2_antennanp"} { continue }
       puts "PORT SKEW FAIL: $corner $group reaches [get_full_name $pin] of $master"
       incr problems
       continue
