@@ -84,6 +84,61 @@ foreach entry $clock_slews {
   puts [format "eco_pins: buf_8 at %s, slew %.3f ns" [get_full_name $pin] $slew]
 }
 puts "eco_pins: [llength $slews] macro pins and [llength $clock_slews] clock pins buffered"
+
+# port registers late on their clock: the tree's west branch reaches the test
+# controller and log about 0.55 ns after the mean of the port registers at the
+# slow corner (run r15), over sign-off's 0.5 ns for the scan chains' end flops
+# there. The leaf buffer of each register over 0.4 ns is moved up one level
+# of the tree, onto the net that drives its parent, which takes the parent's
+# delay out of the whole leaf. Its old and new input nets are routed again.
+set port_registers {}
+foreach port [get_ports -filter "direction == input"] {
+  if {[get_full_name $port] in {test_clk apb_pclk test_rst_n apb_presetn scan_en scan_mode}} { continue }
+  foreach pin [get_fanout -from $port -endpoints_only -flat] { lappend port_registers [get_cells -of_objects $pin] }
+}
+foreach port [get_ports -filter "direction == output"] {
+  foreach pin [get_fanin -to $port -startpoints_only -flat] {
+    if {![get_property $pin is_port]} { lappend port_registers [get_cells -of_objects $pin] }
+  }
+}
+set late_arrivals [dict create]
+foreach cell [lsort -unique $port_registers] {
+  if {![string match sg13g2_sdfrbpq_* [get_property $cell ref_name]]} { continue }
+  set pin [get_pins -of_objects $cell -filter "name == CLK"]
+  set clock [get_property [lindex [get_property $pin clocks] 0] name]
+  lassign [pin_arrivals $pin slow] count arrival
+  dict lappend late_arrivals $clock [list $pin $arrival]
+}
+set moved_leaves {}
+set reparent_nets {}
+dict for {clock entries} $late_arrivals {
+  set sum 0.0
+  foreach entry $entries { set sum [expr {$sum + [lindex $entry 1]}] }
+  set mean [expr {$sum / [llength $entries]}]
+  foreach entry $entries {
+    lassign $entry pin arrival
+    if {$arrival < $mean + 0.4} { continue }
+    set leaf_net [[sta::sta_to_db_pin $pin] getNet]
+    set leaf [[lindex [lmap iterm [$leaf_net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0] getInst]
+    if {[lsearch -exact $moved_leaves [$leaf getName]] >= 0} { continue }
+    set leaf_input [lindex [lmap iterm [$leaf getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0]
+    set parent_net [$leaf_input getNet]
+    set parent [[lindex [lmap iterm [$parent_net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0] getInst]
+    if {![string match sg13g2_buf_* [[$parent getMaster] getName]]} {
+      puts "eco_pins: FAIL, [$leaf getName] is driven by [$parent getName], not a clock buffer"
+      exit 1
+    }
+    set parent_input [lindex [lmap iterm [$parent getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0]
+    set grand_net [$parent_input getNet]
+    $leaf_input disconnect
+    $leaf_input connect $grand_net
+    lappend moved_leaves [$leaf getName]
+    lappend reparent_nets [$parent_net getName] [$grand_net getName]
+    puts [format "eco_pins: %s moved from %s to %s for %s, %.3f ns against a mean of %.3f" [$leaf getName] \
+      [$parent_net getName] [$grand_net getName] [get_full_name $pin] $arrival $mean]
+  }
+}
+puts "eco_pins: [llength $moved_leaves] clock leaves moved up one level"
 legalize
 set after [cell_snapshot]
 
@@ -99,6 +154,7 @@ dict for {name state} $before {
 dict for {name state} $after {
   if {![dict exists $before $name]} { lappend touched {*}[lindex $state 3] }
 }
+lappend touched {*}$reparent_nets
 set block [ord::get_db_block]
 set rewired 0
 foreach name [lsort -unique $touched] {
