@@ -13,3 +13,5 @@ r11,final (trial of the r06 database),-10.54,-2384,-0.026,0 (global route),0 rou
 r12,route (extracted),-1.975,-155.248,-0.076,0 (global route),0 router violations,1646444 (clock tree),58 (clock tree),58101,41223,,extraction as sign-off does it; fixed outline; gatesim fails on the stitched netlist (scan shift writes the program store); Metal5 capacitance twice the estimate
 r13,final (first ECO round) and whole sign-off,0.356,0.000,0.055,0 (global route),0 (sign-off drc; 0 router violations),1039920,59.0,58003,41147,58009,SIGNOFF FAIL: structure and crossings (configuration); two macro pin slews and two register clock pin slews over their limits; every timing item passed
 r14,final (second ECO round) and whole sign-off,0.348,0.000,0.053,0 (global route),0 (sign-off drc; 0 router violations),1040361,59.0,58003,41147,58045,SIGNOFF PASS; 23 macro pins and 2 register clock pins buffered by the second ECO round
+r15,final (both ECO rounds) and whole sign-off from an empty build,0.261,0.000,0.017,0 (global route),0 (sign-off drc; 0 router violations),1037110,58.9,58003,41147,,SIGNOFF FAIL: clocks (port_skew 0.575 ns at four scan chain end flops); extraction and cell views matched to sign-off
+r16,second ECO round (clock leaves) and whole sign-off,0.266,0.000,0.017,0 (global route),0 (sign-off drc; 0 router violations),1037110,58.9,58003,41147,57857,SIGNOFF PASS; own checks pass; four clock leaves moved up one level

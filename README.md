@@ -7,49 +7,56 @@ spare columns, and sends one 64-bit fuse word per memory to the fuse
 controller. It is closed flat in IHP SG13G2 on a reduced, approved cell list,
 with eight SRAM macros, as the level `mbist`.
 
-![Layout of run r14](runs/r14/layout.png)
+![Layout of run r16](runs/r16/layout.png)
 
 ## Status
 
-The design is **signed off**: the whole sign-off run of r14 ended in
-**SIGNOFF PASS**. RTL freeze is declared (specification,
-section RTL freeze), with one change after it, recorded there with its reason.
-The outline is fixed from 52% utilization with a 4:1 die: core 3,396.96 x
-831.60 um, die 3,417.12 x 854.28 um (specification, section Outline).
+The design is **signed off** on run r16: `make signoff`, on commit 56a6467,
+gave **SIGNOFF PASS** (30 checks passed; frozen, levels, faults and record had
+nothing to judge) and every own check passed. Its build folder began empty at
+commit 3c44f54 (run r15); from there only the stages whose inputs changed
+were redone, and a second build of 56a6467 from an empty folder gave the same
+final DEF and netlist. RTL freeze is declared (specification, section RTL
+freeze), and the outline is fixed: core 3,396.96 x 831.60 um, die 3,417.12 x
+854.28 um (specification, section Outline).
 
-The full design has been taken through placement, clock tree, global and
-detailed routing, two ECO rounds, fill and GDS, and a whole sign-off run has
-been made on that GDS. In run r14 every check passed, in both modes (`func`,
-`shift`) at all three corners; frozen, rebuilt, levels, faults and record had
-nothing to judge. A `--release` run has not been made. Still open, as the
-project's own rows of `signoff/pending`: the specification's cell limit
-(64,000) is twice the 32,000 of the requirements and is kept as written; the
-design is 41,147 cells against the planned 32,000; and two mutant survivors
-are believed equivalent but not proved.
+Release 1.0 is not named. The `--release` run on r16's build had not ended
+when this README was written, and two rows stand open in `signoff/pending`:
 
-| Target | Specification | Measured | Run, commit |
+* `port_window_scan`: sign-off's port skew is 0.457 ns, inside its 0.5 ns bar
+  but over the specification's 300 ps window, at the end flops of scan chains
+  4 and 5. The bus, fuse and APB port registers are within 152 ps.
+* `handoff_readback`: the timing models' `apb_clk` groups differ from flat
+  timing by up to 53 ps against the read-back's 30 ps, because `apb_pclk`
+  drives 0.9 mm of wire before its tree. The `test_clk` groups agree within
+  16 ps.
+
+| Target | Specification | Measured | Run |
 |---|---|---|---|
-| March C- over 512 words | 5,120 cycles | 5,120 cycles (`bench_march_cycles`) | r14 |
-| Test clock, functional mode | 8.695 ns, 5% OCV, 0.26 ns uncertainty, all corners | setup slack +0.348 ns (slow), hold slack +0.053 ns (fast), extracted | r14 |
-| Scan shift mode | 40 ns | setup slack +3.343 ns, hold slack +0.053 ns | r14 |
-| Size | about 32,000 cells | 41,147 cells without ABC buffers (58,003 with them), 8,878 flops; 58,053 cells after routing and both ECO rounds | r13, r14 |
-| Utilization | 52%, 4:1 outline | 52.0% at the floorplan; 59.0% of the core after routing (cells, macros, repair and tree) | r13, r14 |
-| Scan | 8 chains, chain 0 `apb_clk` only | chain 0 484 `apb_clk` flops, chains 1 to 7 1,199 or 1,200 `test_clk` flops; a shift through every chain of the final netlist returns its pattern | r14 |
-| Port registers | within 300 ps of the mean clock arrival | worst 249 ps (own script, extracted); sign-off's `port_skew_ns` 0.240 ns | r14 |
-| Routing | Metal1 to Metal5, no violation | 0 router violations, 0 antennas, 3,542,021 um of wire | r14 |
-| DRC, LVS | no marker, clean | DRC 0 markers, main and extra rules; LVS 13 of 13 items clean (the macros as black boxes) | r14 |
-| IR drop | 3% per rail | 0.18% (2.1 mV), fed over the TopMetal1 pins | r14 |
-| Power, bench workload | none set | 65.7 mW | r14 |
-| Testbench | every run passes | 10 of 10 runs on the RTL; gate-level runs pass on the synthesized and final netlists | r14 |
-| Coverage | 90% of lines and branches | 99.1% of lines, 98.7% of branches | r14 |
-| Mutants | 26 of 30 and 14 of 20 caught | 30 of 30 and 18 of 20, two survivors listed | r14 |
+| March C- over 512 words | 5,120 cycles | 5,120 cycles (`bench_march_cycles`) | r16 |
+| Test clock, functional mode | 8.695 ns, 5% OCV, 0.26 ns uncertainty, all corners | setup slack +0.266 ns (slow), hold slack +0.017 ns (fast), extracted, reduced kit views | r16 |
+| Scan shift mode | 40 ns | setup slack +3.909 ns, hold slack +0.017 ns | r16 |
+| Size | estimate about 32,000 cells | 41,147 cells without ABC buffers (58,003 with them), 8,878 flops; 57,857 placed cells after both ECO rounds | r13, r16 |
+| Utilization | 52%, 4:1 outline | 52.0% at the floorplan, 58.9% after routing | r16 |
+| Die area | 2,905,000 to 2,920,000 um2 | 2,919,177 um2 | r16 |
+| Scan | 8 chains, chain 0 `apb_clk` only | chain 0 484 `apb_clk` flops, chains 1 to 7 1,199 or 1,200 `test_clk` flops; every chain returns its pattern | r16 |
+| Port registers | within 300 ps of the mean clock arrival | bus, fuse and APB groups within 152 ps (own script); scan chain ends up to 457 ps (sign-off's `port_skew_ns`, bar 0.5 ns), open | r16 |
+| Routing | Metal1 to Metal5, no violation | 0 router violations, 0 antennas, 3,544,190 um of wire | r16 |
+| DRC, LVS | no marker, clean | DRC 0 markers, main and extra rules; LVS 13 of 13 items clean (macros as black boxes) | r16 |
+| IR drop | 3% per rail | 0.25% (3.0 mV), fed over the TopMetal1 pins | r16 |
+| Power, bench workload | none set | 66.0 mW | r16 |
+| Testbench | every run passes | 11 of 11 runs on the RTL; gate-level runs pass | r16 |
+| Coverage | 90% of lines and branches | 99.1% of lines, 98.8% of branches | r16 |
+| Mutants | 26 of 30 and 14 of 20 caught | 30 of 30 and 18 of 20; the two survivors are proved equivalent (`make proofs`) | r16 |
+| Hand-off views | read back against the final database | abstract and pin order equal; models within 16 ps on `test_clk` groups, up to 53 ps on `apb_clk` groups, open | r15 |
 
-The figures of r14 come from `signoff run signoff/mbist.toml` on commit
-a8ecb39, and from the project's own scripts on the same database. What is
-open stands in `signoff/pending`, each row with its figure. The run records
-are in `runs/`: r12 (sign-off's extraction rules, the wire model, the gate-level
-failure that led to the change after freeze), r13 (the first whole sign-off
-run) and r14 (the second ECO round and the run that the table gives).
+The figures come from `make signoff SIGNOFF_ARGS=--record` on commit 56a6467
+(`runs/r16.rst`, `runs/signoff.csv`). Run records are in `runs/`: r15 (the
+first clean rebuild, extraction and cell views matched to sign-off, the hold
+census) and r16 (the run that the table gives). Next margin work: the hold
+delay cells at the allocator's shared startpoints, which stand on the worst
+setup path and belong at the results table's pins (run r15), a buffer at the
+`apb_pclk` pin, and the west branch of the `test_clk` tree.
 
 ## Layout of the repository
 
@@ -63,7 +70,8 @@ run) and r14 (the second ECO round and the run that the table gives).
 | `flow/` | ORFS synthesis settings and the OpenROAD stages: `flow/flow.mk` to placement, `flow/back.mk` from the clock tree to GDS |
 | `scripts/` | reduced cell views, cell-list check, placement check, scan shift, four-state check, port skew, wire-model fit |
 | `signoff/` | sign-off configuration, the specification's limits, open items |
-| `doc/` | specification, interface, design review |
+| `doc/` | specification, interface, integration notes, design review |
+| `views/` | released hand-off views: abstract, pin order, timing models (generated by `make views`) |
 | `runs/` | run table `runs/runs.csv`, a record of each run that decided something, and sign-off's figures `runs/signoff.csv` |
 
 ## Tools
@@ -93,8 +101,11 @@ Other targets:
 |---|---|
 | `make flow` | synthesis to placement repair, and the placement check |
 | `make gds` | clock tree, global and detailed route, fill, both ECO rounds, final views and the GDS in `build/flow/final/` |
-| `make signoff` | the whole sign-off run on that GDS, into `build/signoff/mbist/` (about an hour, most of it DRC) |
-| `make scan-shift`, `make port-skew` | the own checks on the final netlist and database |
+| `make signoff` | the hand-off views, the whole sign-off run on the GDS into `build/signoff/mbist/` (about an hour, most of it DRC), then the own checks; fails unless all pass |
+| `make own-checks` | scan shift, port skew, cell list, floorplan check on the final database, four-state check |
+| `make handoff`, `make handoff-check`, `make views` | the hand-off views in `build/handoff/`, their read-back, and the released copies in `views/` |
+| `make proofs` | equivalence proofs of the two mutants that no test can kill |
+| `make hold-census` | where the hold buffers of the final database sit |
 | `make flow-rebuild` | every result from committed files |
 | `make cases` | regenerate the expected results of the bench |
 
@@ -109,19 +120,18 @@ does not measure:
 
 | Script | What it checks | Last run |
 |---|---|---|
-| `scripts/check_cells.py` | no instance outside the approved list, 16x cells on clock nets only | every netlist the flow writes (final netlist of r14: 754 16x buffers, all on clock nets); fails on `tests/cases/bad_cells.v` as it must |
-| `scripts/check_floorplan.tcl` | utilization, die aspect, keep-outs, pin sides and order, macro orientation, chains, layers | every CI run; fails on the eight planted faults of `tests/cases/floorplan_bad.tcl` |
+| `scripts/check_cells.py` | no instance outside the approved list, 16x cells on clock nets only | every netlist the flow writes (final netlist of r16: 57,866 instances, 752 16x cells, all on clock nets); fails on `tests/cases/bad_cells.v` as it must |
+| `scripts/check_floorplan.tcl` | utilization, die aspect, keep-outs, pin sides and order, macro orientation, chains, layers | every CI run on the placed database, and the final database of r16; fails on the nine planted faults of `tests/cases/floorplan_bad.tcl` |
 | `scripts/xcheck.sh` | no control output unknown after reset, four-state (Icarus) | every CI run |
-| `scripts/scan_shift.sh NETLIST` | a shift through every chain, chain membership by clock domain | final netlist of r14; fails on broken chains |
-| `scripts/port_skew.tcl` | port registers within 300 ps of the mean clock arrival, per port group and corner | final database of r14 with extracted parasitics; failed on r13's clock-tree database when it still estimated with the platform's wire values |
+| `scripts/scan_shift.sh NETLIST` | a shift through every chain, chain membership by clock domain | final netlist of r16; fails on broken chains |
+| `scripts/port_skew.tcl` | port registers within 300 ps of the mean clock arrival, per port group and corner | final database of r16 with extracted parasitics (bus, fuse and APB groups only); failed on r13's clock-tree database when it still estimated with the platform's wire values |
 | `scripts/fit_wire_rc.py` | per-layer wire resistance and capacitance fitted to an extraction | r12's routed database; its figures are in `flow/wire_rc.tcl` |
 
 The IR-drop figure of sign-off feeds each rail over its 136 pin shapes on
 TopMetal1, where the SoC's grid joins the block; no own drop analysis stands
 beside it.
 
-Known differences between the flow and sign-off: the flow's own extraction
-(`flow/extract.tcl`) scales resistance and capacitance by 1.11 and 0.89 at the
-slow and fast corners, while sign-off scales only the capacitance, by 1.12 and
-0.88. The flow's slacks of r14 came out within 0.12 ns of sign-off's (slow
-setup +0.234 against +0.348 ns, fast hold +0.028 against +0.053 ns).
+The flow's extraction and wire model scale capacitance by 1.12 and 0.88 as
+sign-off does, and sign-off times the cells with the reduced views that the
+flow closes on. The flow's slacks of r16 equal sign-off's (setup +0.266 ns,
+hold +0.017 ns).
