@@ -6,7 +6,8 @@ was brought to this commit, and ``make signoff SIGNOFF_ARGS=--record`` redid
 the stages whose inputs had changed: the second ECO round, the final views,
 the GDS and the hand-off views. A fresh clone of the same commit was also
 built with ``make gds`` into another empty folder, to show that the result
-does not rest on the earlier folder.
+does not rest on the earlier folder. Its final DEF and netlist are
+byte-identical to this run's.
 
 Second ECO round::
 
@@ -25,8 +26,8 @@ Sign-off
 --------
 
 ``SIGNOFF PASS mbist: 30 passed; not applicable: frozen, levels, faults,
-record`` (``runs/r16/signoff.txt``; worst setup path in
-``runs/r16/worst_setup.txt``)::
+record`` (``runs/r16/signoff.txt``; worst paths in
+``runs/r16/worst_setup.txt`` and ``runs/r16/worst_hold.txt``)::
 
     setup slack, func:  slow +0.266 ns, typical +2.324, fast +3.102
     hold slack, func:   fast +0.017 ns, typical +0.115, slow +0.149
