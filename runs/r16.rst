@@ -71,6 +71,11 @@ pattern over 1700 cycles``; ``PORT SKEW PASS``; ``check_cells: PASS, 57866
 instances on the approved list, 752 16x cells all on clock nets``;
 ``check_floorplan: PASS`` on the final database; ``XCHECK PASS``.
 
+``make handoff-check`` on this database (``runs/r16/readback_timing.txt``)
+reads as on r15: the abstract and pin order equal the database, the
+``test_clk`` groups and resets are within 16 ps of flat timing, and the
+``apb_clk`` groups differ by up to 53.4 ps against the 30 ps bound (24 faults).
+
 Open after this run: the specification's 300 ps window for port registers
 holds for the bus, fuse and APB groups (worst 152 ps) but not for the scan
 chains' end flops, at up to 457 ps (sign-off's bar is 0.5 ns); the handoff

@@ -48,7 +48,7 @@ when this README was written, and two rows stand open in `signoff/pending`:
 | Testbench | every run passes | 11 of 11 runs on the RTL; gate-level runs pass | r16 |
 | Coverage | 90% of lines and branches | 99.1% of lines, 98.8% of branches | r16 |
 | Mutants | 26 of 30 and 14 of 20 caught | 30 of 30 and 18 of 20; the two survivors are proved equivalent (`make proofs`) | r16 |
-| Hand-off views | read back against the final database | abstract and pin order equal; models within 16 ps on `test_clk` groups, up to 53 ps on `apb_clk` groups, open | r15 |
+| Hand-off views | read back against the final database | abstract and pin order equal; models within 16 ps on `test_clk` groups, up to 53 ps on `apb_clk` groups, open | r16 |
 
 The figures come from `make signoff SIGNOFF_ARGS=--record` on commit 56a6467
 (`runs/r16.rst`, `runs/signoff.csv`). Run records are in `runs/`: r15 (the
