@@ -80,7 +80,11 @@ Open after this run: the specification's 300 ps window for port registers
 holds for the bus, fuse and APB groups (worst 152 ps) but not for the scan
 chains' end flops, at up to 457 ps (sign-off's bar is 0.5 ns); the handoff
 read-back of the ``apb_clk`` groups (run r15). Both are rows of
-``signoff/pending``. The ``--release`` run was started on this build and is
-recorded in the README.
+``signoff/pending``.
+
+Release run: ``signoff run signoff/mbist.toml --release -j 8`` on the same
+build gave ``SIGNOFF PASS mbist: 31 passed; not applicable: frozen, levels,
+faults`` (``runs/r16/release.txt``), with the record within 2% of r16's
+figures. Commit 56a6467 is release 1.0.
 
 .. image:: r16/layout.png

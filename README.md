@@ -20,8 +20,11 @@ final DEF and netlist. RTL freeze is declared (specification, section RTL
 freeze), and the outline is fixed: core 3,396.96 x 831.60 um, die 3,417.12 x
 854.28 um (specification, section Outline).
 
-Release 1.0 is not named. The `--release` run on r16's build had not ended
-when this README was written, and two rows stand open in `signoff/pending`:
+**Release 1.0** is commit 56a6467, the commit of run r16. On r16's build,
+`signoff run signoff/mbist.toml --release` also gave SIGNOFF PASS (31 checks
+passed, the record among them; frozen, levels and faults had nothing to
+judge; `runs/r16/release.txt`). Two rows of the project's own stand open in
+`signoff/pending` and go with the release:
 
 * `port_window_scan`: sign-off's port skew is 0.457 ns, inside its 0.5 ns bar
   but over the specification's 300 ps window, at the end flops of scan chains
