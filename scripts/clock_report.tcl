@@ -1,4 +1,5 @@
-set corners {slow fast}
+# the typical corner is reported for the integration notes and has no target
+set corners {slow typ fast}
 # test_clk targets at the slow corner, in ns: latest clock pin, and latest less earliest
 set targets {test_clk {insertion 2.2 spread 0.40}}
 
@@ -41,8 +42,8 @@ if {![info exists ::env(CLOCK_REPORT_CORNER)]} {
 # views and parasitics of one corner
 set corner $::env(CLOCK_REPORT_CORNER)
 set kit [setting KIT_DIR build/kit]
-set view [dict get {slow slow_1p08V_125C fast fast_1p32V_m40C} $corner]
-set sram_view [dict get {slow slow_1p08V_125C fast fast_1p32V_m55C} $corner]
+set view [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} $corner]
+set sram_view [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C} $corner]
 define_corners $corner
 read_liberty -corner $corner $kit/lib/sg13g2_stdcell_${view}.lib
 foreach file [lsort [glob $kit/lib/RM_IHPSG13_*_${sram_view}.lib]] {

@@ -37,8 +37,12 @@ section Clock distribution), and no build of this commit has been signed off.
   in all, 11.7 mW of clock, against 66.0 and 29.7 mW in release 1.0), with
   setup +0.733 ns and hold +0.006 ns (`runs/r19.rst`).
 * Commit a431803 holds every leaf to eight registers with one more tree
-  level. Its build from an empty folder (run r20) had not finished at this
-  commit, so it has no figure here.
+  level. Its build from an empty folder (run r20) reached the final database
+  with setup +0.750 ns and hold +0.035 ns at the fast corner (flow's
+  extraction), and `scripts/clock_report.tcl` read `test_clk` from 1.289 to
+  1.731 ns at the slow corner (spread 0.443 ns). The hand-off views in
+  `views/` are that build's, so that a clean build of this commit can be
+  held equal to them; sign-off of r20 had not ended at this commit.
 
 Open rows of `signoff/pending`:
 

@@ -90,9 +90,12 @@ outputs of each test bus, the fuse link, the scan ports and the resets.
 
 ## Which build the views describe
 
-The views describe one database: release 1.0's, whose final DEF hashes to
-e16279c90a8ec2ce (sha256 prefix, comment lines left out) and whose netlist
-hashes to d56e4e317e3f7620. sign-off's `rebuilt` check holds them equal to a
+The views describe one database: that of run r20, the build of the flow of
+commit a431803 (the scripted clock distribution with leaves of at most eight
+registers), whose final DEF hashes to 35639214d93d70c0 (sha256 prefix, comment
+lines left out) and whose netlist hashes to 3c19761a8bf1b39e. Release 1.0's
+views (final DEF e16279c90a8ec2ce) are in the history of this folder.
+sign-off's `rebuilt` check holds them equal to a
 rebuild only where the tools hash as in the run record's `tools.txt`, since a
 build of the same commit elsewhere, with tools of the same version labels,
 routed differently (run r17). `make` prints the hashes of each stage, so a
