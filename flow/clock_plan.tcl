@@ -3,6 +3,13 @@ set clock_fanout 8
 # registers on one leaf buffer, held to sign-off's fanout limit
 set clock_leaf_sinks 8
 
+# largest weighted half perimeter of the registers under one buffer of level
+# 2 (a net to leaves) and of level 3, in um: a level cuts its registers into
+# more groups, up to the fanout, where they spread wider. a level-2 net of bus
+# 2's datapath branch that reached leaves 500 um apart brought them 0.3 ns after
+# the rest of the clock (run r20).
+set clock_level_span {2 300 3 900}
+
 set clock_cut_slack 0.25
 set clock_cut_height 3
 
@@ -97,6 +104,12 @@ proc box_sizes {points} {
   return $sizes
 }
 
+# the weighted half perimeter of a group's box, as box_sizes measures it
+proc weighted_span {iterms} {
+  set points [lmap iterm $iterms {location_of $iterm}]
+  return [lindex [box_sizes $points] end]
+}
+
 proc centroid {iterms} {
   set sum_x 0.0
   set sum_y 0.0
@@ -134,7 +147,7 @@ proc is_macro {iterm} {
 proc place_buffer {loads cell name {location ""}} {
   set at [expr {$location eq "" ? [group_centre $loads] : $location}]
   set buffer [insert_buffer -buffer_cell $cell -load_pins [lmap iterm $loads {sta_pin $iterm}] \
-    -location $at -buffer_name $name -net_name $name]
+    -location $at -buffer_name $name -net_name ${name}_net]
   set inst [[ord::get_db_block] findInst [get_full_name $buffer]]
   $inst setSourceType NETLIST
   return $inst
@@ -150,7 +163,8 @@ proc level_capacity {level} {
 
 # depth levels of buffers between a net and its register sinks, built from
 # the top. each level cuts its sinks into as few groups as its capacity
-# allows, so that the leaves and the nets above them are alike on every
+# allows, or at levels 2 and 3 into as many as clock_level_span asks, up to
+# the fanout, so that the leaves and the nets above them are alike on every
 # branch and the upper levels are as light as the branch permits; levels 3
 # and 4 take two buffers at least, so that no buffer drives a single one. no
 # group is cut larger than its capacity, which holds every fanout within the
@@ -159,6 +173,11 @@ proc build_tree {sinks depth name} {
   set capacity [level_capacity $depth]
   set count [expr {int(ceil(double([llength $sinks]) / $capacity))}]
   if {$depth in {3 4}} { set count [expr {max(2, $count)}] }
+  if {[dict exists $::clock_level_span $depth]} {
+    set room $::clock_fanout
+    set by_span [expr {int(ceil([weighted_span $sinks] / [dict get $::clock_level_span $depth]))}]
+    set count [expr {max($count, min($by_span, $room))}]
+  }
   set built {}
   foreach group [split_evenly $sinks $count "" $capacity] {
     if {$depth == 1} {
@@ -279,7 +298,7 @@ proc delay_macro_pin {pin margin} {
     set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]]
     lassign [location_of [$inst findITerm [get_property $pin lib_pin_name]]] x y
     insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins $pin -location [list $x $y] \
-      -buffer_name macro_hold -net_name macro_hold
+      -buffer_name macro_hold -net_name macro_hold_net
     incr added
   }
   return $added
