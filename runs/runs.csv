@@ -18,3 +18,4 @@ r16,second ECO round (clock leaves) and whole sign-off,0.266,0.000,0.017,0 (glob
 r17,whole build from an empty folder in a fresh clone and whole sign-off,0.266,0.000,0.017,0 (global route),0 (sign-off drc; 0 router violations),1037110,58.9,58003,41147,57857,SIGNOFF PASS; databases byte-identical to r16 at every stage; own checks port-skew (scan ends) and clock-report fail; route repeats under load on 4 CPUs and with the C library ISA paths masked
 r18,first ECO round (second round stopped with DRT-0206) on the planned clock distribution,0.651,0.000,-0.007,0 (global route),0 (router; second ECO round stopped),,,,,,planned tree: test_clk 1.428 to 2.446 ns slow (spread 1.018); port registers up to 395 ps; 37 weak drivers; not signed off
 r19,whole build from an empty folder in a fresh clone (scripted clock distribution) and whole sign-off,0.733,0.000,0.006,0 (global route),0 (sign-off drc; 0 router violations),979670,,58003,41147,55797,SIGNOFF FAIL: fanout of 440 clock leaf pins and one clock pin slew; test_clk 1.184 to 1.772 ns slow (spread 0.588); power 47.7 mW (clock 11.7); port registers within 173 ps; read-back within 12.3 ps
+r20,whole build from an empty folder in a fresh clone (leaves of at most eight registers) and whole sign-off,0.750,0.000,0.035,0 (global route),0 (sign-off drc; 0 router violations),992974,57.3,58003,41145,56498,"SIGNOFF FAIL: three register clock pins over 150 ps of slew at the typical corner (189.8 ps on a leaf with one register 840 um away); test_clk 1.289 to 1.731 ns slow (spread 0.443); power 52.8 mW (clock 16.6); port registers within 150 ps; read-back passes"

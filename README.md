@@ -36,13 +36,18 @@ section Clock distribution), and no build of this commit has been signed off.
   the weak drivers and the read-back pass. It met both power goals (47.7 mW
   in all, 11.7 mW of clock, against 66.0 and 29.7 mW in release 1.0), with
   setup +0.733 ns and hold +0.006 ns (`runs/r19.rst`).
-* Commit a431803 holds every leaf to eight registers with one more tree
-  level. Its build from an empty folder (run r20) reached the final database
-  with setup +0.750 ns and hold +0.035 ns at the fast corner (flow's
-  extraction), and `scripts/clock_report.tcl` read `test_clk` from 1.289 to
-  1.731 ns at the slow corner (spread 0.443 ns). The hand-off views in
-  `views/` are that build's, so that a clean build of this commit can be
-  held equal to them; sign-off of r20 had not ended at this commit.
+* Run r20 built commit a431803 (leaves of at most eight registers) from an
+  empty folder. Sign-off ended in SIGNOFF FAIL (29 checks passed): three
+  register clock pins had up to 189.8 ps of slew at the typical corner
+  against 150 ps, on leaves that a cut by count gave a register up to 840 um
+  away, which the second ECO round did not see because the leaf net's name
+  made its SPEF nodes unreadable. The fanout check passed; `test_clk` spread
+  0.443 ns (insertion 1.731 ns), power 52.8 mW (clock 16.6 mW), setup
+  +0.750 ns, hold +0.035 ns (`runs/r20.rst`). The views in `views/` are
+  that build's.
+* Commit ab9fdeb cuts tree levels 2 and 3 by span as well as by count and
+  names the tree's nets apart from its buffers; its build (run r21) had not
+  finished at this commit.
 
 Open rows of `signoff/pending`:
 
