@@ -495,8 +495,8 @@ port, so that a gated branch gets its latency from the levels themselves.
      - driver beside the gate
      - centre of their registers
    * - 3
-     - 3 per level-4 buffer, up to 8 loads each
-     - 3 behind a datapath gate, 2 behind an analyzer gate
+     - 4 or 5 per level-4 buffer, up to 8 loads each
+     - 3 to 5 behind a gate, by the span of its registers
      - centre of their registers
    * - 2
      - up to 7 leaves each
@@ -507,8 +507,8 @@ port, so that a gated branch gets its latency from the levels themselves.
      - same
      - centre of their registers
 
-``apb_clk`` has a root buffer at the pin, two level-3 buffers, their
-level-2 buffers and leaves, so that its 484 registers and two macro pins sit
+``apb_clk`` has a root buffer at the pin, four level-3 buffers (two by
+count, four by span), their level-2 buffers and leaves, so that its 484 registers and two macro pins sit
 four cells below the port. The root buffer drives the 0.9 mm from the west
 edge.
 
@@ -519,7 +519,12 @@ room for a macro leaf, and every level above up to eight loads. Each level
 takes as few buffers as its capacity allows, and levels 3 and 4 take two at
 least, so that no buffer drives a single one. The leaves and the level-2
 nets, which carry most of the delay, are thus alike on every branch, and the
-upper levels are as light as the branch permits.
+upper levels are as light as the branch permits. Where a branch's registers
+spread wider, levels 2 and 3 take more buffers, up to the fanout: as many as
+the weighted half perimeter of their registers' box divided by 300 um for
+level 2 and 900 um for level 3. A level-2 net of bus 2's datapath branch that
+reached leaves 500 um apart otherwise brought them 0.3 ns after the rest of
+the clock.
 
 The registers of a branch are divided by repeated cuts across x or y. A cut
 may move within 25% of the point that divides the groups in proportion, to
@@ -527,7 +532,9 @@ where the two halves' boxes come out smallest, but never so far that a group
 exceeds its capacity. A box's height counts three times, because a net that
 spans the registers north and south of the macro band runs around the
 macros. Each macro clock pin gets a leaf of its own beside the pin, fed from
-the nearest level-2 net of its branch that has room for one more load.
+the nearest level-2 net of its branch that has room for one more load. Every
+net of the trees is named apart from the cells, so that a parasitics node
+``NET:N`` never reads as a pin of a cell.
 
 A buffer is first sized by its load, buf_8 up to 0.2 pF and buf_16 above.
 The sizes are then chosen again from the top level down, so that the mean
@@ -555,8 +562,43 @@ The choice is made once on placement estimates and again on global routes,
 because the estimates do not see the detour of a trunk net around the macro
 band. The nets above the leaves carry the non-default rule ``clock_trunk``,
 twice the width on Metal4 and Metal5 and twice the spacing on Metal2 to
-Metal5. The insertion and spread that the trees reach are given with each
-release in the integration notes.
+Metal5.
+
+Expected insertion and spread
+"""""""""""""""""""""""""""""
+
+At the slow corner each cell of the path takes 0.15 to 0.25 ns with its
+net, as the per-buffer report of the tree stage gives it
+(``9_cts_clock_tree.txt``): a root buffer about 0.2 ns with the port's net,
+a clock gate 0.21 to 0.35 ns, a buffer level 0.15 to 0.25 ns, a leaf 0.15
+to 0.25 ns with its registers. Six cells below the port therefore put
+``test_clk`` at 1.3 to 1.9 ns, within the 2.2 ns target. The spread comes
+from three sources: the root nets to gates at both ends of the block (up to
+0.25 ns between the nearest and the farthest gate), the level-2 and leaf
+nets of wide branches, which the cut by span bounds, and the sizes, which
+are chosen again on global routes to bring each branch's leaves to the
+clock's median. The fast corner takes about 0.43 and the typical corner
+about 0.65 of the slow corner's delay (run r20). On r20's placement, with
+the cut by span, global route gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Slow (ns)
+     - Fast (ns)
+   * - ``test_clk``
+     - 1.457 to 1.755, spread 0.298
+     - 0.582 to 0.809, spread 0.228
+   * - ``apb_clk``
+     - 0.963 to 1.194, spread 0.231
+     - 0.422 to 0.574, spread 0.153
+
+The global-route figures count registers only. In run r20 the registers'
+spread went from 0.434 ns at global route to 0.419 ns on the extracted final
+database, and its macro pins, fed by leaves of their own, widened it to
+0.443 ns. The figures that each release reaches are in the integration
+notes.
 
 Resets and crossings
 --------------------

@@ -90,10 +90,10 @@ outputs of each test bus, the fuse link, the scan ports and the resets.
 
 ## Which build the views describe
 
-The views describe one database: that of run r20, the build of the flow of
-commit a431803 (the scripted clock distribution with leaves of at most eight
-registers), whose final DEF hashes to 35639214d93d70c0 (sha256 prefix, comment
-lines left out) and whose netlist hashes to 3c19761a8bf1b39e. Release 1.0's
+The views describe one database: that of run r21, the build of the flow of
+commit ab9fdeb (the scripted clock distribution with levels 2 and 3 cut by
+span), whose final DEF hashes to de5ba6af31cb7649 (sha256 prefix, comment
+lines left out) and whose netlist hashes to b7ae644e1ec9887d. Release 1.0's
 views (final DEF e16279c90a8ec2ce) are in the history of this folder.
 sign-off's `rebuilt` check holds them equal to a
 rebuild only where the tools hash as in the run record's `tools.txt`, since a
