@@ -85,6 +85,49 @@ foreach entry $clock_slews {
 }
 puts "eco_pins: [llength $slews] macro pins and [llength $clock_slews] clock pins buffered"
 
+# weak buffers and inverters over 1.0 ns of output slew at the slow corner
+# (the cells' limit is 2.51 ns): the drive-4 cell. The first round's fanout
+# repair of run r21 put an sg13g2_buf_1 on eight buffers of the log's
+# address nets, at 2.53 ns, which broke sign-off's slew limit at ten pins
+# and took one macro address pin to 0.63 ns.
+set resized 0
+foreach cell [get_cells -filter "ref_name =~ sg13g2_buf_1 || ref_name =~ sg13g2_buf_2 || ref_name =~ sg13g2_inv_1 || ref_name =~ sg13g2_inv_2"] {
+  set output [get_pins -of_objects $cell -filter "direction == output"]
+  set slew [get_property $output slew_max]
+  if {$slew eq "" || $slew <= 1.0} { continue }
+  set master [string map {_1 _4 _2 _4} [get_property $cell ref_name]]
+  set inst [sta::sta_to_db_inst $cell]
+  $inst swapMaster [[ord::get_db] findMaster $master]
+  incr resized
+  puts [format "eco_pins: %s to %s, output slew %.3f ns" [get_full_name $cell] $master $slew]
+}
+puts "eco_pins: $resized weak drivers resized"
+
+# macro output nets over 0.05 pF at the slow corner (the SRAM views' limit
+# is 0.064 pF): a buf_4 beside the pin drives the net. In run r21 a log
+# memory's read data ran 258 um to the APB block at 65.4 fF.
+set heavy 0
+foreach pin [get_pins -of_objects [get_cells -filter "is_memory"] -filter "direction == output"] {
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net eq ""} { continue }
+  sta::redirect_string_begin
+  report_net -digits 4 [get_full_name $net]
+  set text [sta::redirect_string_end]
+  if {![regexp {Total capacitance: *[0-9.]+-([0-9.]+)} $text -> load]} {
+    puts "eco_pins: FAIL, no capacitance for [get_full_name $net]"
+    exit 1
+  }
+  if {$load <= 0.05} { continue }
+  set loads [get_pins -of_objects $net -filter "direction == input"]
+  lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+  insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -buffer_name macro_out_buf -net_name macro_out_net
+  incr heavy
+  puts [format "eco_pins: buf_4 at %s, %.1f fF" [get_full_name $pin] [expr {$load * 1000}]]
+}
+puts "eco_pins: $heavy macro outputs buffered"
+
 # port registers late on their clock: the tree's west branch reaches the test
 # controller and log about 0.55 ns after the mean of the port registers at the
 # slow corner (run r15), over sign-off's 0.5 ns for the scan chains' end flops
