@@ -210,8 +210,10 @@ who had no part in it, before any routed build. The review was on paper.
 Run r18 routed that plan. The flow now builds the distribution of the
 specification (section Clock distribution). Run r19 built its first form,
 with leaves of up to 42 registers, and failed sign-off on the fanout of
-those leaves; the last column gives r19's figure for each row. The form with
-leaves of at most eight registers is not yet measured.
+those leaves. Run r20 held the leaves to eight registers and failed on the
+slew of three register clock pins on leaves with a far register. Run r21
+cuts levels 2 and 3 by span as well as by count; the last
+column gives r21's figure for each row.
 
 .. list-table::
    :header-rows: 1
@@ -230,15 +232,15 @@ leaves of at most eight registers is not yet measured.
        drives only the builder's root, or an analyzer gate's driver feeds a
        tap buffer at the same spot, a stage is spent for no load.
      - Serious
-     - Done in part. The tree builder is gone, every ``test_clk`` register
-       and macro pin is the same number of cells below the port, and the
-       sizes are chosen for equal leaf arrival on global routes. In r19 the
-       spread was still over its target: the south branches run around the
-       macro band, and ten registers sat behind buffers that the second ECO
-       round put beside clock pins on large leaves.
-     - ``scripts/clock_report.tcl``: 1.184 to 1.772 ns at the slow corner,
-       spread 0.588 ns (0.448 ns without those ten), open
-       (``clock_insertion``)
+     - Done. The tree builder is gone, every ``test_clk`` register and
+       macro pin is the same number of cells below the port, the sizes are
+       chosen for equal leaf arrival on global routes, and levels 2 and 3
+       take more buffers where their registers spread wider. The spread was
+       0.588 ns in r19 (ten registers behind clock pin buffers on leaves of
+       up to 42 registers) and 0.443 ns in r20 (level-2 nets of the bus 2
+       and bus 3 datapath branches reaching leaves 500 um apart).
+     - ``scripts/clock_report.tcl``: 1.308 to 1.686 ns at the slow corner,
+       spread 0.378 ns, passes
    * - C2
      - Figures the targets need were not read on the plan's tree: macro pins
        and port registers at global route, slow-corner and shift hold,
@@ -260,8 +262,8 @@ leaves of at most eight registers is not yet measured.
        ends sit on the west end of the free branch.
      - Serious
      - Done by the equal depth of the tree, without taps of their own.
-     - ``scripts/port_skew.tcl``: worst 173 ps (bus 2, slow), passes at
-       slow, typical and fast
+     - ``scripts/port_skew.tcl``: passes at slow, typical and fast, worst
+       213 ps (bus 2 inputs, slow) in r21
    * - C4
      - The root nets are long and their split is not defined. The bus 3
        datapath gate is about 1,794 um of wire from the pin, and the bus 2
@@ -283,7 +285,8 @@ leaves of at most eight registers is not yet measured.
      - Moderate
      - Open. The trunk nets still route on Metal2 to Metal5 like every
        clock net. Detailed route left trunk nets with the rule open without
-       a report (run r18, and four nets in the first ECO round of r19); each
+       a report (run r18, four nets in the first ECO round of r19, seven in
+       r21's); each
        routing stage now finds such nets and routes them again.
      - The open-wire check of every routing stage (``flow/back_setup.tcl``)
    * - C6
@@ -293,19 +296,22 @@ leaves of at most eight registers is not yet measured.
        by their own characterization, and the ``apb_clk`` root buf_16 drives
        one buf_4 about 781 um away (at least 164 fF, estimate).
      - Moderate
-     - Done after r19. The levels' capacities now bound every fanout at 8,
-       leaves included (r19's leaves took up to 42 registers and failed
-       sign-off's fanout check), a macro leaf is fed only from a net with
-       room, and every buffer is sized within the load bands of the
-       specification.
+     - Done. The levels' capacities bound every fanout at 8, leaves
+       included (r19's leaves took up to 42 registers and failed sign-off's
+       fanout check; r20's passed it), a macro leaf is fed only from a net
+       with room, and every buffer is sized within the load bands of the
+       specification. A cut by count alone still put lone registers up to
+       840 um from their leaf (r20, 189.8 ps of clock slew at the typical
+       corner); the cut by span leaves one register over 0.17 ns at the slow
+       corner in r21, which the second ECO round buffers.
      - The same tree report; sign-off's fanout and slew checks
    * - C7
      - Hold repair on the endpoint's branch covers the macro inputs only.
        Registers are left to ``repair_timing -hold``, which on r16 put delay
        cells on the worst setup path, and the plan checks only that one path.
      - Moderate
-     - Open as a rule. In r19 no hold chain lies on a path of less than
-       1.43 ns of setup slack, with 714 hold buffers and 327 delay cells at
+     - Open as a rule. In r21 no hold chain lies on a path of less than
+       2.13 ns of setup slack, with 589 hold buffers and 389 delay cells at
        the macro inputs.
      - ``make hold-census``
    * - C8
@@ -313,8 +319,8 @@ leaves of at most eight registers is not yet measured.
        arrivals span 0.51 ns, which explains the 494 hold cells at scan
        inputs.
      - Moderate
-     - Open. The chains are not stitched again. 348 of the 714 hold buffers
-       of r19 end at scan inputs.
+     - Open. The chains are not stitched again. 327 of the 589 hold buffers
+       of r21 end at scan inputs.
      - Shift-mode hold at the fast corner and the hold-cell count;
        ``scripts/scan_shift.sh``
    * - C9
@@ -339,4 +345,6 @@ leaves of at most eight registers is not yet measured.
      - Minor
      - Done. Sign-off measures both on the routed database with the bench
        workload, against goals in ``signoff/mbist.toml``.
-     - Sign-off's ``power_mw`` and ``clock_power_mw``: 11.7 and 47.7 mW in r19
+     - Sign-off's ``power_mw`` and ``clock_power_mw``: 47.7 and 11.7 mW in
+       r19, 52.8 and 16.6 mW in r20 (r21's sign-off was stopped before its
+       figures)

@@ -19,3 +19,4 @@ r17,whole build from an empty folder in a fresh clone and whole sign-off,0.266,0
 r18,first ECO round (second round stopped with DRT-0206) on the planned clock distribution,0.651,0.000,-0.007,0 (global route),0 (router; second ECO round stopped),,,,,,planned tree: test_clk 1.428 to 2.446 ns slow (spread 1.018); port registers up to 395 ps; 37 weak drivers; not signed off
 r19,whole build from an empty folder in a fresh clone (scripted clock distribution) and whole sign-off,0.733,0.000,0.006,0 (global route),0 (sign-off drc; 0 router violations),979670,,58003,41147,55797,SIGNOFF FAIL: fanout of 440 clock leaf pins and one clock pin slew; test_clk 1.184 to 1.772 ns slow (spread 0.588); power 47.7 mW (clock 11.7); port registers within 173 ps; read-back within 12.3 ps
 r20,whole build from an empty folder in a fresh clone (leaves of at most eight registers) and whole sign-off,0.750,0.000,0.035,0 (global route),0 (sign-off drc; 0 router violations),992974,57.3,58003,41145,56498,"SIGNOFF FAIL: three register clock pins over 150 ps of slew at the typical corner (189.8 ps on a leaf with one register 840 um away); test_clk 1.289 to 1.731 ns slow (spread 0.443); power 52.8 mW (clock 16.6); port registers within 150 ps; read-back passes"
+r21,whole build from an empty folder in a fresh clone (levels cut by span) and sign-off stopped during drc,0.296,0.000,0.018,0 (global route),not run (sign-off stopped; 0 router violations),,,58003,41145,,"SIGNOFF FAIL on electrical: ten pins at up to 2.552 ns of slew behind an sg13g2_buf_1 of the first ECO round (limit 2.507), one SRAM read data pin at 65.44 fF (limit 64); test_clk 1.308 to 1.686 ns slow (spread 0.378, clock report passes); port registers within 213 ps"

@@ -43,27 +43,37 @@ section Clock distribution), and no build of this commit has been signed off.
   away, which the second ECO round did not see because the leaf net's name
   made its SPEF nodes unreadable. The fanout check passed; `test_clk` spread
   0.443 ns (insertion 1.731 ns), power 52.8 mW (clock 16.6 mW), setup
-  +0.750 ns, hold +0.035 ns (`runs/r20.rst`). The views in `views/` are
-  that build's.
-* Commit ab9fdeb cuts tree levels 2 and 3 by span as well as by count and
-  names the tree's nets apart from its buffers; its build (run r21) had not
-  finished at this commit.
+  +0.750 ns, hold +0.035 ns (`runs/r20.rst`).
+* Run r21 built commit ab9fdeb (levels 2 and 3 cut by span as well as by
+  count, the tree's nets named apart from its buffers) from an empty folder.
+  Its own clock report passes for the first time: `test_clk` 1.308 to
+  1.686 ns at the slow corner, spread 0.378 ns; port registers within
+  213 ps; setup +0.296 ns, hold +0.018 ns. Sign-off ended in SIGNOFF FAIL
+  on `electrical` alone among the checks that had ended: ten pins behind an
+  sg13g2_buf_1 of the first ECO round's fanout repair at 2.55 ns of slew
+  (limit 2.507 ns), and one log memory read data pin at 65.4 fF (limit
+  64 fF). The run was stopped during DRC (`runs/r21.rst`). The views in
+  `views/` are that build's.
+* Commit ae53ae5 makes the second ECO round resize such buffers and buffer
+  heavily loaded macro outputs; its build (run r22) had not finished at
+  this commit.
 
 Open rows of `signoff/pending`:
 
 * `clock_insertion`: the `test_clk` spread at the slow corner, 0.588 ns in
   r19 against 0.40 ns, after three distributions (r18, the rebuild at
-  5374ca7, r19).
-* `spef_names`: the tree stage names the leaf nets after their buffers,
-  which the final stage now repairs by renaming before it writes the views.
+  5374ca7, r19); r21's final database passes at 0.378 ns, and the row
+  closes with a signed-off build that passes it.
 * `rebuilt_elsewhere`: a build of release 1.0 on a second machine, with tools
   of the same version labels, routed differently, and its models failed
   `rebuilt`. On this machine the route repeats under every condition tried
   (run r17). The repeat is claimed only for tools that hash as in
   `runs/r17/tools.txt`.
 
-The rows `port_window_scan`, `weak_drivers` and `handoff_readback` of
-release 1.0 are closed by r19's checks, which pass on its final database.
+The row `spef_names` is closed: since ab9fdeb the tree's nets are named apart
+from their buffers where they are made, and r21's stages gave no warning of
+an unreadable parasitics node. The rows `port_window_scan`, `weak_drivers`
+and `handoff_readback` of release 1.0 are closed by r19's checks, which pass on its final database.
 
 ### Releases
 
