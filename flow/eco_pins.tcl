@@ -113,10 +113,13 @@ foreach pin [get_pins -of_objects [get_cells -filter "is_memory"] -filter "direc
   sta::redirect_string_begin
   report_net -digits 4 [get_full_name $net]
   set text [sta::redirect_string_end]
-  if {![regexp {Total capacitance: *[0-9.]+-([0-9.]+)} $text -> load]} {
+  # the total is one figure where the pins' min and max capacitance agree (an
+  # output that nothing reads) and a range min-max otherwise
+  if {![regexp {Total capacitance: *([0-9.]+)(?:-([0-9.]+))?\n} $text -> low high]} {
     puts "eco_pins: FAIL, no capacitance for [get_full_name $net]"
     exit 1
   }
+  set load [expr {$high eq "" ? $low : $high}]
   if {$load <= 0.05} { continue }
   set loads [get_pins -of_objects $net -filter "direction == input"]
   lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
