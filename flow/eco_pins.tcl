@@ -58,12 +58,15 @@ set_global_routing_layer_adjustment Metal5 0.15
 global_route -congestion_iterations 30
 global_route -start_incremental
 
-# macro input pins over 0.5 ns at the slow corner (limit 0.60 ns, 0.595 with
-# the derates): a buf_4 beside the pin
+# macro input pins over 0.45 ns at the slow corner (the SRAM views' limit is
+# 0.5952 ns): a buf_4 beside the pin. The margin covers the routing of this
+# round: in the build of c84603f the nets near the edits were routed again,
+# and u_log.u_log_lo.u_sram/A_ADDR[7] went from 0.495 ns (0.199 pF of wire)
+# to 0.625 ns (0.255 pF) on the final database
 set slews {}
 foreach pin [get_pins -of_objects [get_cells -filter "is_memory"] -filter "direction == input"] {
   set slew [get_property $pin slew_max]
-  if {$slew ne "" && $slew > 0.5} { lappend slews [list $pin $slew] }
+  if {$slew ne "" && $slew > 0.45} { lappend slews [list $pin $slew] }
 }
 # register clock pins over 0.17 ns at the slow corner (sign-off's 150 ps at
 # the typical corner is about 0.2 ns at the slow one): a buf_8 beside the pin
