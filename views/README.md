@@ -90,12 +90,14 @@ outputs of each test bus, the fuse link, the scan ports and the resets.
 
 ## Which build the views describe
 
-The views describe one database: that of run r21, the build of the flow of
-commit ab9fdeb (the scripted clock distribution with levels 2 and 3 cut by
-span), whose final DEF hashes to de5ba6af31cb7649 (sha256 prefix, comment
-lines left out) and whose netlist hashes to b7ae644e1ec9887d. Release 1.0's
-views (final DEF e16279c90a8ec2ce) are in the history of this folder.
-sign-off's `rebuilt` check holds them equal to a
+The views describe one database: the build of the flow of commit c922b1e
+(the scripted clock distribution with levels 2 and 3 cut by span, and the
+second ECO round that resizes weak drivers and buffers heavily loaded macro
+pins), whose final DEF hashes to 94163867a4978894 (sha256 prefix, comment
+lines left out) and whose netlist hashes to 3b739a2c7973aa61. They were
+written by run r22. Release 1.0's views (final DEF e16279c90a8ec2ce) are in
+the history of this folder.
+Sign-off's `rebuilt` check holds them equal to a
 rebuild only where the tools hash as in the run record's `tools.txt`, since a
 build of the same commit elsewhere, with tools of the same version labels,
 routed differently (run r17). `make` prints the hashes of each stage, so a
