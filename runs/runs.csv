@@ -20,3 +20,4 @@ r18,first ECO round (second round stopped with DRT-0206) on the planned clock di
 r19,whole build from an empty folder in a fresh clone (scripted clock distribution) and whole sign-off,0.733,0.000,0.006,0 (global route),0 (sign-off drc; 0 router violations),979670,,58003,41147,55797,SIGNOFF FAIL: fanout of 440 clock leaf pins and one clock pin slew; test_clk 1.184 to 1.772 ns slow (spread 0.588); power 47.7 mW (clock 11.7); port registers within 173 ps; read-back within 12.3 ps
 r20,whole build from an empty folder in a fresh clone (leaves of at most eight registers) and whole sign-off,0.750,0.000,0.035,0 (global route),0 (sign-off drc; 0 router violations),992974,57.3,58003,41145,56498,"SIGNOFF FAIL: three register clock pins over 150 ps of slew at the typical corner (189.8 ps on a leaf with one register 840 um away); test_clk 1.289 to 1.731 ns slow (spread 0.443); power 52.8 mW (clock 16.6); port registers within 150 ps; read-back passes"
 r21,whole build from an empty folder in a fresh clone (levels cut by span) and sign-off stopped during drc,0.296,0.000,0.018,0 (global route),not run (sign-off stopped; 0 router violations),,,58003,41145,,"SIGNOFF FAIL on electrical: ten pins at up to 2.552 ns of slew behind an sg13g2_buf_1 of the first ECO round (limit 2.507), one SRAM read data pin at 65.44 fF (limit 64); test_clk 1.308 to 1.686 ns slow (spread 0.378, clock report passes); port registers within 213 ps"
+r22,whole build of ae53ae5 from an empty folder; second ECO round mended twice (c84603f, c922b1e) and resumed; whole sign-off,0.296,0.000,0.013,0 (global route),0 (sign-off drc; 0 router violations),995031,57.4,58003,41145,56633,"SIGNOFF PASS; every own check passes; test_clk 1.308 to 1.687 ns slow (spread 0.378); power 53.1 mW (clock 17.0); port registers within 212 ps; read-back within 14.6 ps, arcs 7.9 ps; 589 hold buffers and 389 macro delay cells"

@@ -54,9 +54,14 @@ section Clock distribution), and no build of this commit has been signed off.
   (limit 2.507 ns), and one log memory read data pin at 65.4 fF (limit
   64 fF). The run was stopped during DRC (`runs/r21.rst`). The views in
   `views/` are that build's.
-* Commit ae53ae5 makes the second ECO round resize such buffers and buffer
-  heavily loaded macro outputs; its build (run r22) had not finished at
-  this commit.
+* Run r22 built commit ae53ae5 from an empty folder; its second ECO round,
+  which now resizes weak drivers and buffers heavily loaded macro pins, was
+  mended twice (c84603f, c922b1e) and resumed in the same folder. Its views
+  are in `views/` (commit 8e5592c), and `make signoff` on it gave
+  **SIGNOFF PASS** with every own check passing: `test_clk` 1.308 to
+  1.687 ns (spread 0.378 ns), power 53.1 mW (clock 17.0 mW), setup
+  +0.296 ns, hold +0.013 ns (`runs/r22.rst`). It is not the release run,
+  since its folder was reused across three commits.
 
 Open rows of `signoff/pending`:
 
