@@ -212,8 +212,10 @@ specification (section Clock distribution). Run r19 built its first form,
 with leaves of up to 42 registers, and failed sign-off on the fanout of
 those leaves. Run r20 held the leaves to eight registers and failed on the
 slew of three register clock pins on leaves with a far register. Run r21
-cuts levels 2 and 3 by span as well as by count; the last
-column gives r21's figure for each row.
+cut levels 2 and 3 by span as well as by count and failed on the slew
+behind a weak driver of the first ECO round, which the second round now
+resizes. Run r23, release 1.1, built that flow and signed off; the last
+column gives r23's figure for each row unless it names another run.
 
 .. list-table::
    :header-rows: 1
@@ -239,7 +241,7 @@ column gives r21's figure for each row.
        0.588 ns in r19 (ten registers behind clock pin buffers on leaves of
        up to 42 registers) and 0.443 ns in r20 (level-2 nets of the bus 2
        and bus 3 datapath branches reaching leaves 500 um apart).
-     - ``scripts/clock_report.tcl``: 1.308 to 1.686 ns at the slow corner,
+     - ``scripts/clock_report.tcl``: 1.308 to 1.687 ns at the slow corner,
        spread 0.378 ns, passes
    * - C2
      - Figures the targets need were not read on the plan's tree: macro pins
@@ -263,7 +265,7 @@ column gives r21's figure for each row.
      - Serious
      - Done by the equal depth of the tree, without taps of their own.
      - ``scripts/port_skew.tcl``: passes at slow, typical and fast, worst
-       213 ps (bus 2 inputs, slow) in r21
+       212 ps (bus 2 inputs, slow)
    * - C4
      - The root nets are long and their split is not defined. The bus 3
        datapath gate is about 1,794 um of wire from the pin, and the bus 2
@@ -303,14 +305,14 @@ column gives r21's figure for each row.
        specification. A cut by count alone still put lone registers up to
        840 um from their leaf (r20, 189.8 ps of clock slew at the typical
        corner); the cut by span leaves one register over 0.17 ns at the slow
-       corner in r21, which the second ECO round buffers.
+       corner in r21 and r23, which the second ECO round buffers.
      - The same tree report; sign-off's fanout and slew checks
    * - C7
      - Hold repair on the endpoint's branch covers the macro inputs only.
        Registers are left to ``repair_timing -hold``, which on r16 put delay
        cells on the worst setup path, and the plan checks only that one path.
      - Moderate
-     - Open as a rule. In r21 no hold chain lies on a path of less than
+     - Open as a rule. In r23 no hold chain lies on a path of less than
        2.13 ns of setup slack, with 589 hold buffers and 389 delay cells at
        the macro inputs.
      - ``make hold-census``
@@ -320,7 +322,7 @@ column gives r21's figure for each row.
        inputs.
      - Moderate
      - Open. The chains are not stitched again. 327 of the 589 hold buffers
-       of r21 end at scan inputs.
+       of r23 end at scan inputs.
      - Shift-mode hold at the fast corner and the hold-cell count;
        ``scripts/scan_shift.sh``
    * - C9
@@ -345,6 +347,5 @@ column gives r21's figure for each row.
      - Minor
      - Done. Sign-off measures both on the routed database with the bench
        workload, against goals in ``signoff/mbist.toml``.
-     - Sign-off's ``power_mw`` and ``clock_power_mw``: 47.7 and 11.7 mW in
-       r19, 52.8 and 16.6 mW in r20 (r21's sign-off was stopped before its
-       figures)
+     - Sign-off's ``power_mw`` and ``clock_power_mw``: 53.1 and 17.0 mW
+       (47.7 and 11.7 mW in r19, 52.8 and 16.6 mW in r20)

@@ -8,7 +8,7 @@ with its parasitics and constraints, the pin order and the cell-list script.
 ``make handoff`` builds all of them from the final database into
 ``build/handoff/``, and the abstract, the pin order and the models are kept
 under ``views/``, where sign-off holds them equal to a rebuild. The figures
-below are from runs r15 and r16, the clean rebuild that the README names.
+below are from run r23, the build of release 1.1 that the README names.
 
 Placement
 ---------
@@ -56,10 +56,12 @@ TopMetal2 grid must cross them and drop vias onto every strap. The block
 draws nothing on TopMetal2, and its abstract obstructs Metal1 to Metal5 and
 TopMetal1 over the whole outline.
 
-Static IR drop inside the block, fed at the TopMetal1 straps, is 0.25% of the
-supply on the worse rail (run r16, 3.0 mV) against the 3% limit per rail. The drop of
+Static IR drop inside the block, fed at the TopMetal1 straps, is 0.10% of the
+supply on the worse rail (1.18 mV) against the 3% limit per rail. The drop of
 the SoC's grid down to the straps adds to it, so the SoC's share of the limit
-is the rest, about 2.75%, at the block's 66 mW over the bench workload.
+is the rest, about 2.9%, at the block's 53.1 mW over the bench workload, of
+which the clock takes 17.0 mW (sign-off's ``power_mw`` and
+``clock_power_mw``; release 1.0 drew 66.0 and 29.7 mW).
 
 Clocks
 ------
@@ -81,9 +83,10 @@ Clocks
      - west, top
 
 The insertion delay below runs from the clock port to the clock pins of the
-registers and macros, extracted and with the 5% derates of the constraints.
-The port-register column is the mean arrival at the registers behind the
-block's ports, which the port budgets count from.
+registers and macros, extracted and with the 5% derates of the constraints
+(``scripts/clock_report.tcl``). The port-register column is the mean arrival
+at the registers behind the block's ports, scan chain ends included, which
+the port budgets count from (``scripts/port_skew.tcl``).
 
 .. list-table::
    :header-rows: 1
@@ -91,36 +94,46 @@ block's ports, which the port budgets count from.
    * - Clock
      - Corner
      - Insertion, min to max (ns)
+     - Spread (ns)
      - Port registers, mean (ns)
    * - ``test_clk``
      - slow_1p08V_125C
-     - 2.376 to 3.621
-     - 2.962
+     - 1.308 to 1.687
+     - 0.378
+     - 1.428
    * - ``test_clk``
      - typ_1p20V_25C
-     - 1.508 to 2.366
-     - 1.887
+     - 0.828 to 1.139
+     - 0.311
+     - 0.935
    * - ``test_clk``
      - fast_1p32V_m40C
-     - 1.012 to 1.672
-     - 1.291
+     - 0.534 to 0.805
+     - 0.271
+     - 0.638
    * - ``apb_clk``
      - slow_1p08V_125C
-     - 1.097 to 1.976
-     - 1.461
+     - 0.863 to 1.054
+     - 0.191
+     - 0.959
    * - ``apb_clk``
      - typ_1p20V_25C
-     - 0.696 to 1.306
-     - 0.936
+     - 0.559 to 0.717
+     - 0.158
+     - 0.639
    * - ``apb_clk``
      - fast_1p32V_m40C
-     - 0.477 to 0.920
-     - 0.648
+     - 0.384 to 0.518
+     - 0.134
+     - 0.452
 
 Between the slow and fast corners the port registers' arrival moves by
-1.67 ns on ``test_clk`` and by 0.81 ns on ``apb_clk``. Every port register of
-an interface lies within 300 ps of its clock's mean (worst 152 ps, bus 2
-inputs at the slow corner), so each interface sees one clock latency.
+0.79 ns on ``test_clk`` and by 0.51 ns on ``apb_clk`` (1.67 and 0.81 ns in
+release 1.0). Every port register of an interface, scan chain ends included,
+lies within 300 ps of its clock's mean at every corner (worst 212 ps, bus 2
+inputs at the slow corner), so each interface sees one clock latency. The
+bus 2 port registers are the latest group at every corner, 0.05 to 0.21 ns
+after the mean.
 
 The bus and fuse-link budgets assume that the collars and the fuse controller
 are clocked at the same time as the block's port registers. The SoC's tree
@@ -198,8 +211,8 @@ kit``). It removes the tri-state buffers and inverters, the latches other than
 the clock gates, and the four-input cells, and it marks sg13g2_buf_16 and
 sg13g2_inv_16 for clock nets only. ``scripts/check_cells.py NETLIST LIST``
 fails on any instance outside the list and on any 16x cell on a net that is
-not a clock net. On the final netlist of r15 it passed with 57,866 instances
-and 752 16x cells, all on clock nets. A copy of the script and of its list is
+not a clock net. On the final netlist of release 1.1 it passed with 56,641
+instances and 91 16x cells, all on clock nets. A copy of the script and of its list is
 part of ``build/handoff/``.
 
 Timing models
@@ -228,22 +241,16 @@ because a Liberty arc holds one clock-to-output delay (``views/README.md``).
      - ``mbist_shift_CORNER.lib``, ``mbist_shift_CORNER_early.lib``
 
 ``make handoff-check`` compares the models with flat timing of the final
-database at the slow and fast corners. The ``test_clk`` groups (the four
-buses, the fuse link and scan chains 1 to 7) agree within 16 ps and the
-resets within 9 ps. The ``apb_clk`` groups (the APB ports, ``scan_in[0]`` and
-``scan_out[0]``) differ by up to 53 ps, against the 30 ps that the check
-allows, because ``apb_pclk`` drives 0.16 pF of wire at the slow corner, out
-to a second root buffer of its tree 0.9 mm from the pin, which a model clock
-pin cannot represent. At the parent the models are up to 44 ps optimistic for setup at
-the APB inputs and up to 43 ps for hold at the APB outputs, so the parent
-keeps that much margin on those paths, well inside the 11.4 ns budget of the
-APB ports. The models' clock insertion arcs differ from the flat figures
-above by up to 155 ps, and the table above is the reference for balancing.
+database at the slow and fast corners, for every port group and for the
+models' clock insertion arcs, against a bound of 30 ps. Every group agrees
+within 14.6 ps (the bus 0 inputs' setup at the slow corner) and the clock
+insertion arcs within 7.9 ps of flat latency. In release 1.0 the ``apb_clk``
+groups differed by up to 53 ps, because ``apb_pclk`` drove 0.9 mm of wire
+before its tree; the tree now has a root buffer at the pin. The insertion
+table above remains the reference for balancing, since a model's arc gives
+only the earliest and latest register.
 
 Open items
 ----------
 
-* The ``apb_clk`` groups of the timing models (above), listed in
-  ``signoff/pending``. A buffer at the ``apb_pclk`` pin, ahead of the tree,
-  removes the cause.
 * The fast-corner SRAM figures rest on the kit's -55 C views.

@@ -21,3 +21,4 @@ r19,whole build from an empty folder in a fresh clone (scripted clock distributi
 r20,whole build from an empty folder in a fresh clone (leaves of at most eight registers) and whole sign-off,0.750,0.000,0.035,0 (global route),0 (sign-off drc; 0 router violations),992974,57.3,58003,41145,56498,"SIGNOFF FAIL: three register clock pins over 150 ps of slew at the typical corner (189.8 ps on a leaf with one register 840 um away); test_clk 1.289 to 1.731 ns slow (spread 0.443); power 52.8 mW (clock 16.6); port registers within 150 ps; read-back passes"
 r21,whole build from an empty folder in a fresh clone (levels cut by span) and sign-off stopped during drc,0.296,0.000,0.018,0 (global route),not run (sign-off stopped; 0 router violations),,,58003,41145,,"SIGNOFF FAIL on electrical: ten pins at up to 2.552 ns of slew behind an sg13g2_buf_1 of the first ECO round (limit 2.507), one SRAM read data pin at 65.44 fF (limit 64); test_clk 1.308 to 1.686 ns slow (spread 0.378, clock report passes); port registers within 213 ps"
 r22,whole build of ae53ae5 from an empty folder; second ECO round mended twice (c84603f, c922b1e) and resumed; whole sign-off,0.296,0.000,0.013,0 (global route),0 (sign-off drc; 0 router violations),995031,57.4,58003,41145,56633,"SIGNOFF PASS; every own check passes; test_clk 1.308 to 1.687 ns slow (spread 0.378); power 53.1 mW (clock 17.0); port registers within 212 ps; read-back within 14.6 ps, arcs 7.9 ps; 589 hold buffers and 389 macro delay cells"
+r23,release 1.1: whole build from an empty folder in a fresh clone (c84603f moved to c922b1e before the second ECO round) and whole sign-off at 8e5592c,0.296,0.000,0.013,0 (global route),0 (sign-off drc; 0 router violations),995031,57.4,58003,41145,56633,"SIGNOFF PASS, also --release; every own check passes; same database as r22 at every stage; test_clk 1.308 to 1.687 ns slow (spread 0.378); power 53.1 mW (clock 17.0); port registers within 212 ps; read-back within 14.6 ps, arcs 7.9 ps"

@@ -94,8 +94,9 @@ The views describe one database: the build of the flow of commit c922b1e
 (the scripted clock distribution with levels 2 and 3 cut by span, and the
 second ECO round that resizes weak drivers and buffers heavily loaded macro
 pins), whose final DEF hashes to 94163867a4978894 (sha256 prefix, comment
-lines left out) and whose netlist hashes to 3b739a2c7973aa61. They were
-written by run r22. Release 1.0's views (final DEF e16279c90a8ec2ce) are in
+lines left out) and whose netlist hashes to 3b739a2c7973aa61: release 1.1.
+They were written by run r22, and run r23 wrote the same files from an
+empty folder. Release 1.0's views (final DEF e16279c90a8ec2ce) are in
 the history of this folder.
 Sign-off's `rebuilt` check holds them equal to a
 rebuild only where the tools hash as in the run record's `tools.txt`, since a
