@@ -18,7 +18,10 @@ the whole clock tree `runs/r23/tree.png`. Release 1.0's are in `runs/r17/`.
 Release 1.1 (commit 8e5592c, run r23) is the signed-off release: a clean
 clone built from an empty folder gave **SIGNOFF PASS** with `make signoff
 SIGNOFF_ARGS=--record`, every own check passed, and `signoff run
-signoff/mbist.toml --release` passed on the same build (`runs/r23.rst`). It
+signoff/mbist.toml --release` passed on the same build. The clone was made
+at c84603f and moved forward twice without a change in its checkout: to
+c922b1e before the second ECO round, whose threshold that commit changes,
+and to 8e5592c, which adds only the views, before sign-off (`runs/r23.rst`). It
 rebuilds the block from the clock tree on with the scripted clock
 distribution of the specification (section Clock distribution;
 `flow/cts.tcl`, `flow/clock_plan.tcl`) and meets every target of the table
