@@ -163,3 +163,19 @@ worst hold path at the fast corner (``runs/r23/worst_hold.txt``) is
 +0.013 ns; the bus 2 port registers are the latest group, 0.05 to 0.21 ns
 after the mean. Global route (``runs/r23/congestion.txt``) had no overflow,
 with Metal2 at 50.2%, Metal3 at 51.1%, Metal4 at 12.5% and Metal5 at 23.2%.
+
+Known weaknesses
+----------------
+
+* The weak-driver check bounds the load of a drive-1 or drive-2 cell
+  (0.2 pF) and not its slew; it passed r21's sg13g2_buf_1 at 2.53 ns, which
+  failed sign-off. A one-off query of this build's final database at the
+  slow corner, not a committed check, found no drive-1 or drive-2 cell over
+  1.0 ns of output slew; the worst is ``fanout31038``, another sg13g2_buf_1
+  of the first ECO round's fanout repair, at 0.945 ns.
+* The first ECO round's fanout repair puts sg13g2_buf_1 cells on eight
+  loads, one of them on the worst setup path (above).
+* The flow's final reports list the antenna diode on ``clock_branch28743``
+  as a ninth load against the Liberty fanout limit of 8.
+* The trunk nets route on Metal2 to Metal5 like every clock net, and the
+  scan chains are not stitched again (design review, C5 and C8).
