@@ -5,7 +5,7 @@ include flow/flow.mk
 SIGNOFF_CONFIG = signoff/mbist.toml
 SIGNOFF_CORES ?= 8
 
-.PHONY: proofs ci test-model test-cells xcheck bench early scan-shift port-skew port-skew-bad clock-report weak-drivers signoff cases own-checks final-cells final-floorplan hold-census
+.PHONY: proofs ci test-model test-cells xcheck bench early scan-shift port-skew port-skew-bad clock-report weak-drivers weak-drivers-bad signoff cases own-checks final-cells final-floorplan hold-census
 
 # what every landing runs
 ci: test-model test-cells xcheck bench proofs check-netlists check-floorplan check-floorplan-bad early
@@ -45,7 +45,7 @@ signoff: gds handoff
 	exit $$status
 
 # own checks on the final build, each run even when another fails
-OWN_CHECKS = scan-shift port-skew port-skew-bad clock-report weak-drivers final-cells final-floorplan xcheck handoff-check handoff-check-bad
+OWN_CHECKS = scan-shift port-skew port-skew-bad clock-report weak-drivers weak-drivers-bad final-cells final-floorplan xcheck handoff-check handoff-check-bad
 own-checks: final
 	@failed=""; \
 	for check in $(OWN_CHECKS); do \
@@ -74,10 +74,25 @@ clock-report: final
 	CLOCK_REPORT_DB=$(FINAL)/final.odb CLOCK_REPORT_SPEF=$(FINAL)/mbist_%c.spef \
 	  CLOCK_REPORT_OUT=build/checks/clock_report openroad -no_init -no_splash -exit scripts/clock_report.tcl
 
-# no cell of drive 1 or 2 on a net of over 0.2 pF at the slow corner
+# no cell of drive 1 or 2 on a net of over 0.2 pF, or of over 1.0 ns of slew, at the slow corner
 weak-drivers: final
 	WEAK_DB=$(FINAL)/final.odb WEAK_SPEF=$(FINAL)/mbist_slow.spef WEAK_OUT=build/checks/weak_drivers.rpt \
 	  openroad -no_init -no_splash -exit -threads 4 scripts/weak_drivers.tcl
+
+# the check must fail on a planted sg13g2_buf_1 under the load bound, on its slew, naming the cell
+weak-drivers-bad: final
+	@mkdir -p build/checks/weak_drivers_bad
+	@WEAK_HOOK=tests/weak_drivers/slow_buffer.tcl WEAK_DB=$(FINAL)/final.odb WEAK_SPEF=$(FINAL)/mbist_slow.spef \
+	  WEAK_OUT=build/checks/weak_drivers_bad/weak_drivers.rpt openroad -no_init -no_splash -exit -threads 4 \
+	  scripts/weak_drivers.tcl >build/checks/weak_drivers_bad/slow_buffer.log 2>&1; \
+	  test $$? -eq 1 || { echo "weak drivers did not fail on the planted sg13g2_buf_1"; exit 1; }
+	@cell=$$(sed -n 's/^slow buffer \([^ ]*\) made sg13g2_buf_1 on .*/\1/p' build/checks/weak_drivers_bad/slow_buffer.log); \
+	  test -n "$$cell" || { echo "weak drivers: the planted sg13g2_buf_1 was not placed"; exit 1; }; \
+	  grep -q "^WEAK DRIVERS FAIL: $$cell/X  *sg13g2_buf_1  *[0-9.]* ns" build/checks/weak_drivers_bad/slow_buffer.log \
+	    || { echo "weak drivers did not name $$cell on its slew"; exit 1; }; \
+	  ! grep -q "pF at the slow corner (" build/checks/weak_drivers_bad/slow_buffer.log \
+	    || { echo "weak drivers: the planted sg13g2_buf_1 is over the load bound, so the slew bound is not shown"; exit 1; }; \
+	  echo "weak drivers failed on the planted sg13g2_buf_1 at $$cell, on its slew, as it must"
 
 # the check must fail on a planted late clock leaf at a scan chain end, naming its register
 port-skew-bad: final
