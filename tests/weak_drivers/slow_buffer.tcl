@@ -21,4 +21,4 @@ foreach line [split $text \n] {
 }
 if {$chosen eq ""} { error "slow_buffer: no sg13g2_buf_4 drives a data net of 0.10 to 0.20 pF" }
 replace_cell $chosen [get_lib_cells */sg13g2_buf_1]
-puts [format "slow buffer %s made sg13g2_buf_1 on %.3f pF" [get_full_name $chosen] $chosen_cap]
+puts [format "slow buffer %s made sg13g2_buf_1 on %.4f pF" [get_full_name $chosen] $chosen_cap]

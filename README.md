@@ -55,14 +55,21 @@ are named apart from their buffers where they are made) and
 `clock_insertion` (the spread is 0.378 ns in r23, after the three
 distributions that the row named).
 
-Weaknesses that are known and not closed: the weak-driver check bounds a
-weak cell's load (0.2 pF) and not its slew, and missed the sg13g2_buf_1 at
-2.53 ns that failed r21's sign-off, which the second ECO round now resizes;
-the first ECO round's fanout repair still puts an sg13g2_buf_1 on eight
-loads on the worst setup path (0.73 ns of slew, `runs/r22.rst`); the trunk
+Weaknesses that are known and not closed: the first ECO round's fanout
+repair still puts an sg13g2_buf_1 on eight loads on the worst setup path (0.73 ns of slew, `runs/r22.rst`); the trunk
 nets route on Metal2 to Metal5 like every clock net (design review, C5);
 and the scan chains are not stitched again, so 327 of the 589 hold buffers
 end at scan inputs (design review, C8).
+
+After the release, at commit d3a8cf1, the weak-driver check bounds slew as
+well as load. Before, it bounded only the load of a cell of drive 1 or 2
+(0.2 pF), and it passed r21's sg13g2_buf_1 at 2.53 ns, whose load was under
+that bound. It now also fails such a cell when a pin of its net is over
+1.0 ns of slew at the slow corner. On the final database of run r23 it
+passes, and no pin of any net is over 1.0 ns (`runs/r23.rst`, section Later
+checks). It fails on a planted sg13g2_buf_1 that the load bound passes
+(`make weak-drivers-bad`). The own checks of release 1.1 ran at 8e5592c,
+before this change.
 
 ### Releases
 
@@ -167,7 +174,7 @@ Other targets:
 | `make flow` | synthesis to placement repair, and the placement check |
 | `make gds` | clock tree, global and detailed route, fill, both ECO rounds, final views and the GDS in `build/flow/final/` |
 | `make signoff` | the hand-off views, the whole sign-off run on the GDS into `build/signoff/mbist/` (about an hour, most of it DRC), then the own checks; fails unless all pass |
-| `make own-checks` | scan shift, port skew and its planted case, clock insertion, weak drivers, cell list, floorplan check on the final database, four-state check, and the read-back of the hand-off views with its planted case |
+| `make own-checks` | scan shift, port skew and its planted case, clock insertion, weak drivers and their planted case, cell list, floorplan check on the final database, four-state check, and the read-back of the hand-off views with its planted case |
 | `make handoff`, `make handoff-check`, `make views` | the hand-off views in `build/handoff/`, their read-back, and the released copies in `views/` |
 | `make proofs` | equivalence proofs of the two mutants that no test can kill |
 | `make hold-census` | where the hold buffers of the final database sit |
@@ -205,7 +212,7 @@ does not measure:
 | `scripts/scan_shift.sh NETLIST` | a shift through every chain, chain membership by clock domain | final netlist of r23: 8 chains return their pattern; fails on broken chains |
 | `scripts/port_skew.tcl` | port registers within 300 ps of their clock's mean arrival, per port group and corner, scan chain ends included | final database of r23 with extracted parasitics: passes, worst 212 ps (bus 2, slow); it failed on r17 at the scan chain ends, and `make port-skew-bad` makes it fail on a planted late leaf, as it must |
 | `scripts/clock_report.tcl` | each clock's insertion, mean and spread over its register and macro clock pins, slow and fast; fails over 2.2 ns or 0.40 ns of `test_clk` at the slow corner | final database of r23: passes, 1.308 to 1.687 ns, spread 0.378 ns; it failed on r19's spread (0.588 ns) and on both figures of r17 |
-| `scripts/weak_drivers.tcl` | no cell of drive 1 or 2 on a net of over 0.2 pF at the slow corner | final database of r23: passes; r16's had 40 such drivers and failed. It bounds load, not slew: it passed r21's sg13g2_buf_1 at 2.53 ns |
+| `scripts/weak_drivers.tcl` | no cell of drive 1 or 2 on a net of over 0.2 pF, or on a net with a pin over 1.0 ns of slew, at the slow corner | final database of r23: passes at d3a8cf1, no pin over 1.0 ns; r16's had 40 drivers over the load bound and failed. Before d3a8cf1 it bounded load only and passed r21's sg13g2_buf_1 at 2.53 ns; at d3a8cf1 it fails a planted sg13g2_buf_1 under the load bound (`tests/weak_drivers/slow_buffer.tcl`, `make weak-drivers-bad`) |
 | `scripts/readback_views.py` (`make handoff-check`) | each port group of the timing models and their clock tree arcs within 30 ps of flat timing of the final database; the arcs are compared with flat latency without the port's driving cell, as the models measure it | views of r23: passes, groups within 14.6 ps, arcs within 7.9 ps; it failed on r16's views (53 ps); `make handoff-check-bad` makes it fail on a model with an arc 0.1 ns late, as it must |
 | `open_nets` in `flow/back_setup.tcl` | after every detailed route, no net whose wire leaves a pin apart; such a net is routed again, and the stage fails if it stays open | every routing stage; it found the two open trunk nets of r18's first ECO round, four and three in r19's ECO rounds and seven in r21's first ECO round, which were routed again |
 | `scripts/fit_wire_rc.py` | per-layer wire resistance and capacitance fitted to an extraction | r12's routed database; its figures are in `flow/wire_rc.tcl` |
