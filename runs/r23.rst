@@ -167,15 +167,38 @@ with Metal2 at 50.2%, Metal3 at 51.1%, Metal4 at 12.5% and Metal5 at 23.2%.
 Known weaknesses
 ----------------
 
-* The weak-driver check bounds the load of a drive-1 or drive-2 cell
-  (0.2 pF) and not its slew; it passed r21's sg13g2_buf_1 at 2.53 ns, which
-  failed sign-off. A one-off query of this build's final database at the
-  slow corner, not a committed check, found no drive-1 or drive-2 cell over
-  1.0 ns of output slew; the worst is ``fanout31038``, another sg13g2_buf_1
-  of the first ECO round's fanout repair, at 0.945 ns.
+* Until commit d3a8cf1, after this run, the weak-driver check bounded the
+  load of a drive-1 or drive-2 cell (0.2 pF) and not its slew; it passed
+  r21's sg13g2_buf_1 at 2.53 ns, which failed sign-off. The own checks of
+  this run used that check. See Later checks for the slew bound on this
+  build.
 * The first ECO round's fanout repair puts sg13g2_buf_1 cells on eight
   loads, one of them on the worst setup path (above).
 * The flow's final reports list the antenna diode on ``clock_branch28743``
   as a ninth load against the Liberty fanout limit of 8.
 * The trunk nets route on Metal2 to Metal5 like every clock net, and the
   scan chains are not stitched again (design review, C5 and C8).
+
+Later checks
+------------
+
+At commit 8fa1a22 the weak-driver check also fails a cell of drive 1 or 2
+when a pin of its net is over 1.0 ns of slew at the slow corner, the bound
+that the second ECO round uses for weak buffers and inverters, here for
+every cell of drive 1 or 2. ``make weak-drivers weak-drivers-bad`` ran on
+this run's build, with every stage up to date (final.odb 07af67a272e77fb5),
+and both passed (``runs/r23/weak_drivers_later.txt``):
+
+* on the final database, no cell of drive 1 or 2 is over 0.2 pF, and no pin
+  of any net is over 1.0 ns. A one-off query had found the worst drive-1
+  or drive-2 output at 0.945 ns, ``fanout31038``, an sg13g2_buf_1 of the
+  first ECO round's fanout repair, and the worst pin at 0.948 ns, its load
+  ``place18572/A``;
+* the planted case makes ``weak_split_12``, the sg13g2_buf_4 with the
+  largest data load under 0.2 pF (0.1995 pF), an sg13g2_buf_1. The check
+  fails it at 1.265 ns, and the load bound passes it. With the check of
+  8e5592c, the same planted case passes and the target fails.
+
+These checks are not part of the release's sign-off record, which ran at
+8e5592c.
+
