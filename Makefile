@@ -1,6 +1,7 @@
 include flow/flow.mk
 -include flow/back.mk
 -include flow/handoff.mk
+include flow/eco.mk
 
 SIGNOFF_CONFIG = signoff/mbist.toml
 SIGNOFF_CORES ?= 8

@@ -385,7 +385,8 @@ Register map
    * - 0x0000
      - ID
      - RO
-     - 0x4D42_0001.
+     - 0x4D42_0002 in revision 2; 0x4D42_0001 in revision 1 (section
+       Revisions).
    * - 0x0004
      - CTRL
      - WO
@@ -422,6 +423,12 @@ Register map
      - RESULT_SENT
      - RO, window
      - Bits 15:0 fuse words sent since the test domain's reset.
+   * - 0x0108
+     - RUN_SUMMARY
+     - RO, window
+     - Revision 2 only (refused in revision 1). Bit N FAILED: BUSN_FAILS is
+       not zero. Bit 4+N DROPPED: BUSN_DROPS is not zero. Bit 8+N STALLED:
+       BUSN_STALLS is not zero (N = 0 to 3). Bits 31:12 read zero.
    * - 0x0110 + 4N
      - BUSN_DROPS
      - RO, window
@@ -449,6 +456,34 @@ acknowledge handshake, so they take wait states. They are refused while
 TEST_READY or APB_READY is 0. PROGRAM_STORE and RESULTS are also refused while
 BUSY is 1. The counters of the window read zero after the test domain's reset,
 and BUSN_DROPS, BUSN_FAILS and BUSN_STALLS are cleared when a run starts.
+RUN_SUMMARY is formed from BUSN_FAILS, BUSN_DROPS and BUSN_STALLS when it is
+read, so it reads zero after the test domain's reset, is cleared when a run
+starts, and otherwise shows the last run's counters. 0x010C is refused, and a
+write to 0x0108 is refused like a write to any other RO register.
+
+Revisions
+~~~~~~~~~
+
+The ID register names the revision of the register map.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ID
+     - Revision
+     - Releases
+     - Register map
+   * - 0x4D42_0001
+     - 1
+     - 1.0, 1.1
+     - As above, without RUN_SUMMARY: 0x0108 and 0x010C are refused.
+   * - 0x4D42_0002
+     - 2
+     - 1.2
+     - As above. Revision 2 adds RUN_SUMMARY at 0x0108 and changes nothing
+       else; its ports, pins and timing are those of revision 1, except as
+       the integration notes give them.
+
 
 Status
 ~~~~~~
