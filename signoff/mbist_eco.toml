@@ -1,4 +1,9 @@
+# Release 1.2: revision 2 of the register map, made as an ECO on release 1.1's
+# routed database (flow/eco.mk). The locked limits, modes, corners and macros
+# are release 1.1's; the design is the patched copy that make eco-src writes,
+# and the layout the ECO's final database.
 include = "signoff/mbist.limits.toml"
+name = "mbist"
 design = "eco/design.json"
 
 # a flat block of about 60,000 cells and eight macros on a 2.9 mm2 die: every
@@ -6,6 +11,7 @@ design = "eco/design.json"
 patience = 3
 
 [vars]
+eco_final = "build/eco/final"
 sram = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib"
 
 [[mode]]
@@ -35,23 +41,32 @@ lib = "build/kit/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
 name = "fast_1p32V_m40C"
 lib = "build/kit/lib/sg13g2_stdcell_fast_1p32V_m40C.lib"
 
-# released hand-off views, equal to the ones that make handoff builds from the final database
+# release 1.2's hand-off views, equal to the ones that make eco-handoff builds
+# from the ECO's final database
 [[rebuilt]]
 committed = "views/*.lef"
-built = "build/handoff/*.lef"
+built = "build/eco/handoff/*.lef"
 
 [[rebuilt]]
 committed = "views/*.lib"
-built = "build/handoff/*.lib"
+built = "build/eco/handoff/*.lib"
 
 [[rebuilt]]
 committed = "views/*.csv"
-built = "build/handoff/*.csv"
+built = "build/eco/handoff/*.csv"
 
+# the patched RTL's synthesis, so that equiv compares the layout with revision 2
 [files]
-synth = "build/flow/1_2_yosys.v"
-odb = "build/flow/final/final.odb"
-gds = "build/flow/final/mbist.gds"
+synth = "build/eco/1_2_yosys.v"
+odb = "$eco_final/final.odb"
+gds = "$eco_final/mbist.gds"
+
+# what the ECO may not change in release 1.1's final database: the clock tree
+# keeps every cell, place and sink, since the change adds no register
+[frozen]
+start = "build/flow/final/final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
+reason = "release 1.1 is signed off and its layout frozen; revision 2 is a base-layer ECO on its routed database"
 
 # the kit has sram views at -55 C only, so the fast corner at -40 C takes those
 [[macro]]
@@ -117,6 +132,37 @@ reason = "ready flag, idle, done and window acknowledge toggles, and the Gray lo
 scheme = "qualified"
 from = ["u_test_ctrl.done_aborted", "u_test_ctrl.window_rdata"]
 reason = "held in the test domain and read by the apb domain only after the synchronized done or window acknowledge toggle"
+
+# the ECO's targets: no start cell moved, the change small against the block's
+# 56,633 placed cells and about 60,000 nets, and timing and power no worse than
+# release 1.0's bars
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 300
+
+[[goal]]
+figure = "cells_removed"
+max = 300
+
+[[goal]]
+figure = "nets_rerouted"
+max = 600
+
+[[goal]]
+figure = "setup_slack_func_slow_1p08V_125C_ns"
+min = 0.266
+
+[[goal]]
+figure = "hold_slack_func_fast_1p32V_m40C_ns"
+min = 0
+
+[[goal]]
+figure = "hold_slack_shift_fast_1p32V_m40C_ns"
+min = 0
 
 # clock distribution goals of release 1.1, on the bench workload
 [[goal]]

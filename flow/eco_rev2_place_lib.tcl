@@ -1,0 +1,185 @@
+# Procedures of the ECO stages of release 1.2 that place cells: the free runs
+# of the filled layout, the placement of new cells in them, and the check that
+# no cell of the start moved. Sourced after the database is read.
+proc fail {message} {
+  puts "eco_rev2: FAIL, $message"
+  exit 1
+}
+set block [ord::get_db_block]
+set removed_fillers {}
+
+# master, place and orientation of every cell of release 1.1's final
+# database, which the ECO's first stage wrote beside its own
+set start_cells [dict create]
+set stream [open $::build/start_cells.txt]
+foreach line [split [string trim [read $stream]] \n] {
+  lassign $line name master x y orient
+  dict set start_cells $name [list $master [list $x $y] $orient]
+}
+close $stream
+
+proc is_filler {inst} { return [string match sg13g2_fill_* [[$inst getMaster] getName]] }
+
+# free runs: each row's fillers, merged where they abut
+set rows {}
+foreach row [$block getRows] { lappend rows $row }
+set site_width [[[lindex $rows 0] getSite] getWidth]
+set row_height [[[lindex $rows 0] getSite] getHeight]
+array set fillers_at {}
+foreach inst [$block getInsts] {
+  if {![is_filler $inst]} { continue }
+  set box [$inst getBBox]
+  lappend fillers_at([$box yMin]) [list [$box xMin] [$box xMax] $inst]
+}
+# rows beside and between the macros share their y, so each y is taken once
+array set orient_at {}
+foreach row $rows { set orient_at([lindex [$row getOrigin] 1]) [$row getOrient] }
+set runs {}
+foreach y [lsort -integer [array names orient_at]] {
+  if {![info exists fillers_at($y)]} { continue }
+  set current {}
+  foreach filler [lsort -integer -index 0 $fillers_at($y)] {
+    lassign $filler x0 x1 inst
+    if {$current ne {} && [lindex $current 1] == $x0} {
+      lset current 1 $x1
+      lset current 4 [concat [lindex $current 4] [list $inst]]
+    } else {
+      if {$current ne {}} { lappend runs $current }
+      set current [list $x0 $x1 $y $orient_at($y) [list $inst]]
+    }
+  }
+  if {$current ne {}} { lappend runs $current }
+}
+puts "eco_rev2_place: [llength $runs] runs of free sites"
+
+# the mean of the placed pins on a cell's signal nets, other new cells counted
+# at their targets
+proc pin_mean {inst targets} {
+  set sx 0.0; set sy 0.0; set n 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} { continue }
+    foreach other [$net getITerms] {
+      set cell [$other getInst]
+      if {$cell eq $inst} { continue }
+      set name [$cell getName]
+      if {[dict exists $targets $name]} {
+        lassign [dict get $targets $name] x y
+      } elseif {[$cell isPlaced]} {
+        lassign [$other getAvgXY] found x y
+        if {!$found} { lassign [$cell getLocation] x y }
+      } else {
+        continue
+      }
+      set sx [expr {$sx + $x}]; set sy [expr {$sy + $y}]; incr n
+    }
+    foreach bterm [$net getBTerms] {
+      lassign [[$bterm getBBox] getBox] x0 y0 x1 y1
+      set sx [expr {$sx + ($x0 + $x1) / 2}]; set sy [expr {$sy + ($y0 + $y1) / 2}]; incr n
+    }
+  }
+  if {$n == 0} { fail "[$inst getName] connects no placed pin" }
+  return [list [expr {$sx / $n}] [expr {$sy / $n}]]
+}
+
+# places each cell of the list in the run of free sites nearest its target
+proc place_new {insts} {
+  set targets [dict create]
+  foreach inst $insts {
+    if {[$inst isPlaced]} {
+      lassign [$inst getLocation] x y
+      dict set targets [$inst getName] [list $x $y]
+    }
+  }
+  for {set round 0} {$round < 8} {incr round} {
+    foreach inst $insts {
+      if {![$inst isPlaced] || $round > 0} {
+        dict set targets [$inst getName] [pin_mean $inst $targets]
+      }
+    }
+  }
+  set placed 0
+  set removed 0
+  set worst 0
+  foreach inst $insts {
+    lassign [dict get $targets [$inst getName]] tx ty
+    set width [[$inst getMaster] getWidth]
+    set best -1
+    set best_cost 0
+    set index 0
+    foreach run $::runs {
+      lassign $run x0 x1 y
+      if {$x1 - $x0 >= $width} {
+        set x [expr {max($x0, min($x1 - $width, int($tx - $width / 2)))}]
+        set x [expr {$x0 + (($x - $x0) / $::site_width) * $::site_width}]
+        set cost [expr {abs($x + $width / 2 - $tx) + abs($y + $::row_height / 2 - $ty)}]
+        if {$best < 0 || $cost < $best_cost} {
+          set best $index
+          set best_cost $cost
+          set best_x $x
+        }
+      }
+      incr index
+    }
+    if {$best < 0} { fail "no free run for [$inst getName]" }
+    lassign [lindex $::runs $best] x0 x1 y orient fillers
+    set x $best_x
+    # the fillers under the cell go; the sites they leave on either side are
+    # left empty and filled again after routing
+    set kept {}
+    foreach filler $fillers {
+      set box [$filler getBBox]
+      if {[$box xMax] > $x && [$box xMin] < $x + $width} {
+        lappend ::removed_fillers [$filler getName]
+        odb::dbInst_destroy $filler
+        incr removed
+      } else {
+        lappend kept $filler
+      }
+    }
+    set left {}
+    set right {}
+    foreach filler $kept {
+      if {[[$filler getBBox] xMax] <= $x} { lappend left $filler } else { lappend right $filler }
+    }
+    set replacement {}
+    if {$x > $x0} { lappend replacement [list $x0 $x $y $orient $left] }
+    if {$x1 > $x + $width} { lappend replacement [list [expr {$x + $width}] $x1 $y $orient $right] }
+    set ::runs [lreplace $::runs $best $best {*}$replacement]
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    set worst [expr {max($worst, $best_cost)}]
+    incr placed
+  }
+  puts [format "eco_rev2_place: %d cells placed, %d fillers removed, farthest %.1f um from its target" \
+    $placed $removed [ord::dbu_to_microns [expr {int($worst)}]]]
+}
+
+
+# fails unless every cell of the start is where it was, with its master and
+# orientation, or is a filler that a new cell took the place of
+proc check_start_cells {} {
+  set moved 0
+  set present 0
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $::start_cells $name]} { continue }
+    incr present
+    if {[list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]] ne [dict get $::start_cells $name]} {
+      puts "eco_rev2: $name moved, resized or turned"
+      incr moved
+    }
+  }
+  set gone [expr {[dict size $::start_cells] - $present}]
+  set fillers 0
+  dict for {name state} $::start_cells {
+    if {[$::block findInst $name] eq "NULL" && ![string match sg13g2_fill_* [lindex $state 0]]} {
+      puts "eco_rev2: $name ([lindex $state 0]) removed"
+      incr moved
+    }
+  }
+  if {$moved} { fail "$moved cells of the start moved, resized, turned or removed" }
+  puts "eco_rev2: no cell of the start moved; $gone fillers gave their sites to new cells"
+  return $gone
+}

@@ -1,0 +1,117 @@
+# Release 1.2, third ECO stage: repair and routing of the nets that the change
+# touched, as release 1.1's ECO rounds route theirs (flow/eco.tcl).
+#
+# The untouched nets keep release 1.1's extracted parasitics; the touched nets
+# are estimated on global routes. Every cell of the start and every untouched
+# net is held by dont_touch while the resizer works, so that its electrical
+# repair can only buffer the touched nets and size the new cells. Its buffers
+# go into free sites like the change's cells. Then the touched nets lose their
+# wires and are routed again, globally and in detail; the other nets keep
+# theirs. Setup and hold are repaired in the next stage, on extraction.
+source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/back_setup.tcl
+load_stage e3_place
+set reports $build/reports
+source [file dirname [info script]]/eco_rev2_place_lib.tcl
+
+read_spef -corner slow $::env(ECO_START_SPEF)_slow.spef
+read_spef -corner fast $::env(ECO_START_SPEF)_fast.spef
+set ::clock_tree_built 1
+read_constraints
+
+# the touched nets: every net on a cell of the change, and every net whose
+# pins differ from the start's (the spliced next-state pins, the decode loads)
+set touched [dict create]
+foreach inst [$block getInsts] {
+  if {![string match eco_rev2_* [$inst getName]]} { continue }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set touched [$net getName] 1 }
+  }
+}
+set stream [open $build/e2_touched_nets.txt]
+foreach name [split [string trim [read $stream]] \n] { dict set touched $name 1 }
+close $stream
+puts "eco_rev2_route: [dict size $touched] touched nets"
+
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+# a fresh session has no global routes, which the resizer builds its buffer
+# trees on, so every net is routed globally first; nets that keep their wires
+# keep them in detailed route
+global_route -congestion_iterations 30
+global_route -start_incremental
+
+foreach inst [$block getInsts] {
+  if {![string match eco_rev2_* [$inst getName]]} { $inst setDoNotTouch 1 }
+}
+foreach net [$block getNets] {
+  if {![dict exists $touched [$net getName]] && [$net getSigType] ni {POWER GROUND}} { $net setDoNotTouch 1 }
+}
+write_timing_reports e4_route_before
+report_stage e4_route_before
+# slew, capacitance and fanout of the touched nets; their timing is judged and
+# repaired on extracted parasitics in the next stage
+repair_design
+foreach inst [$block getInsts] { $inst setDoNotTouch 0 }
+foreach net [$block getNets] { $net setDoNotTouch 0 }
+
+# the repair's buffers, placed where the resizer put them, moved into free sites
+set repair_cells {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $start_cells $name] && ![string match eco_rev2_* $name]} { lappend repair_cells $inst }
+}
+puts "eco_rev2_route: the repair added [llength $repair_cells] cells: [lmap inst $repair_cells {$inst getName}]"
+if {[llength $repair_cells]} { place_new $repair_cells }
+foreach inst $repair_cells {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set touched [$net getName] 1 }
+  }
+}
+# a resized cell of the change touches its nets too, which are touched already
+
+set rewired 0
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} { continue }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr rewired
+  }
+}
+puts "eco_rev2_route: [dict size $touched] nets touched, $rewired wires removed"
+global_route -end_incremental -congestion_report_file $reports/e4_route_congestion.rpt
+
+set route_options [list -output_drc $reports/e4_route_drc.rpt -verbose 1]
+detailed_route {*}$route_options
+set rounds 0
+while {[check_antennas] > 0 && $rounds < 2} {
+  repair_antennas sg13g2_antennanp -ratio_margin 20
+  detailed_route {*}$route_options
+  incr rounds
+}
+reroute_open_nets $route_options
+check_antennas -report_file $reports/e4_route_antennas.rpt
+
+# the sites that new cells left free in the fillers' runs are filled again
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement -verbose
+set gone [check_start_cells]
+
+set stream [open $reports/e4_route.txt w]
+puts $stream "touched nets [dict size $touched]"
+puts $stream "wires removed and routed again $rewired"
+puts $stream "cells added by the repair [llength $repair_cells]: [lmap inst $repair_cells {list [$inst getName] [[$inst getMaster] getName]}]"
+puts $stream "fillers of the start removed $gone"
+close $stream
+
+write_db $build/e4_route.odb
+report_route_stage e4_route $reports/e4_route_drc.rpt
+report_cell_usage -file $reports/e4_route_cells.rpt
