@@ -6,10 +6,10 @@ include flow/eco.mk
 SIGNOFF_CONFIG = signoff/mbist.toml
 SIGNOFF_CORES ?= 8
 
-.PHONY: proofs ci test-model test-cells xcheck bench early scan-shift port-skew port-skew-bad clock-report weak-drivers weak-drivers-bad signoff cases own-checks final-cells final-floorplan hold-census
+.PHONY: eco-bench proofs ci test-model test-cells xcheck bench early scan-shift port-skew port-skew-bad clock-report weak-drivers weak-drivers-bad signoff cases own-checks final-cells final-floorplan hold-census
 
 # what every landing runs
-ci: test-model test-cells xcheck bench proofs check-netlists check-floorplan check-floorplan-bad early
+ci: test-model test-cells xcheck bench eco-bench proofs check-netlists check-floorplan check-floorplan-bad early
 
 test-model:
 	cd model && python3 -m unittest -q test_model
@@ -34,15 +34,27 @@ proofs:
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/bench
 
-# the whole sign-off run on the routed, filled GDS and the hand-off views, then the own checks on the
-# same build; the target fails unless sign-off says SIGNOFF PASS and every own
-# check passes (SIGNOFF_ARGS=--record renews runs/signoff.csv)
+# the bench of revision 2 on the patched copy
+eco-bench: eco-src
+	signoff run $(SIGNOFF_ECO_CONFIG) --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff/eco_bench
+
+# the whole sign-off of both releases: release 1.1's configuration on its
+# routed, filled GDS and hand-off views, then the ECO of release 1.2 on that
+# database and its configuration, each followed by its own checks; the target
+# fails unless both give SIGNOFF PASS and every own check passes
+# (SIGNOFF_ARGS=--record renews runs/signoff.csv for both)
+SIGNOFF_ECO_CONFIG = signoff/mbist_eco.toml
 signoff: gds handoff
 	@status=0; mkdir -p build/signoff; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out build/signoff/mbist \
 	  | tee build/signoff/mbist.log; \
-	tail -n 1 build/signoff/mbist.log | grep -q '^SIGNOFF PASS' || { echo "sign-off did not pass"; status=1; }; \
+	tail -n 1 build/signoff/mbist.log | grep -q '^SIGNOFF PASS' || { echo "sign-off of release 1.1 did not pass"; status=1; }; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory eco-handoff eco-src || exit 1; \
+	signoff run $(SIGNOFF_ECO_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out build/signoff/mbist_eco \
+	  | tee build/signoff/mbist_eco.log; \
+	tail -n 1 build/signoff/mbist_eco.log | grep -q '^SIGNOFF PASS' || { echo "sign-off of release 1.2 did not pass"; status=1; }; \
+	$(MAKE) --no-print-directory eco-own-checks || status=1; \
 	exit $$status
 
 # own checks on the final build, each run even when another fails

@@ -349,3 +349,130 @@ column gives r23's figure for each row unless it names another run.
        workload, against goals in ``signoff/mbist.toml``.
      - Sign-off's ``power_mw`` and ``clock_power_mw``: 53.1 and 17.0 mW
        (47.7 and 11.7 mW in r19, 52.8 and 16.6 mW in r20)
+
+Revision 2 review
+-----------------
+
+Before the ECO of release 1.2 was built, the requirements, the
+specification, the interface with the revision 2 text, the RTL patch and the
+ECO plan (the change, the method and the targets) were given to a reviewer
+who had no part in them. It worked cases through them on paper, stopping at
+five serious faults, and read no timing report. Its findings and what was
+done with each:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 31 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - E1
+     - A read of RUN_SUMMARY in the first access after START can show a value
+       of no run: BUSN_DROPS clears 3 test_clk cycles after the test domain
+       takes START, BUSN_FAILS and BUSN_STALLS 5, so a read after a run with
+       fails and drops on bus 0 (0x011) can return 0x001.
+     - Serious
+     - The interface states the bound: the counters and RUN_SUMMARY can show
+       the previous run for up to five test_clk cycles after the start
+       request is taken (within 125 ns of the write), and are final once BUSY
+       reads 0. The RTL is not changed; the same holds for the counters of
+       revision 1.
+     - ``+test=summary`` reads RUN_SUMMARY in the first access after each
+       accepted START and expects zero; it does not probe the interval itself
+       (listed in the README)
+   * - E2
+     - The first ECO configuration named release 1.1's synthesis and
+       database, had no ``[frozen]`` table and no ECO targets, so ``equiv``
+       compared 1.1 with 1.1.
+     - Serious
+     - ``signoff/mbist_eco.toml`` names the patched RTL's synthesis
+       (``build/eco/1_2_yosys.v``) and the ECO's final database and GDS, has
+       ``[frozen]`` with release 1.1's final database as start, and the ECO's
+       targets as goals. ``placement`` is not kept, since the fillers under
+       new cells are removed; ``cells_moved`` at 0 is a goal and the ECO
+       stages check every start cell's master, place and orientation.
+     - The ECO configuration's ``equiv``, ``frozen`` and ``goals`` checks
+   * - E3
+     - The start of the ECO is a rebuild of release 1.1, which on another
+       machine can route differently; ``frozen`` would then pass against that
+       rebuild while the layout is not the released one.
+     - Serious
+     - The ECO stops unless the build's hashes of release 1.1's final DEF and
+       netlist equal the release's (``eco/release_1.1.txt``).
+     - ``flow/eco_start_check.sh`` before the ECO's netlist stage; ``make
+       eco-start-check-bad`` fails it on a changed DEF hash
+   * - E4
+     - Both configurations compared the same hand-off views, so one of them
+       fails ``rebuilt`` once the ECO changes the models; the integration
+       notes give only release 1.1.
+     - Serious
+     - Release 1.1's views move to ``views/1.1/`` and release 1.2's are
+       ``views/``; each configuration's ``[[rebuilt]]`` names its own pair
+       (``build/handoff`` and ``build/eco/handoff``). The integration notes
+       get a section on release 1.2. The RTL freeze table lists the change.
+     - ``rebuilt`` in both configurations; ``make eco-handoff-check``
+   * - E5
+     - There was no testbench patch: the bench expected ID 0x4D42_0001 and
+       0x0108 refused, and ``+test=summary`` did not exist.
+     - Serious
+     - ``eco/tb.patch``, written from the interface text apart from the RTL,
+       sets the ID, changes the apb test's expectations for 0x0108 and adds
+       ``+test=summary``; the four-state bench's ID is changed too. The model
+       and expected results need no change.
+     - The ECO configuration's ``bench``, ``coverage``, ``mutants`` and
+       ``gatesim``; ``make eco-bench`` in CI
+   * - E6
+     - The plan gave hold targets at the fast corner only.
+     - Minor
+     - Hold at the slow corner, func and shift, are goals too; sign-off's
+       ``slack`` holds every mode and corner in any case.
+     - The ECO configuration's ``slack`` and ``goals``
+   * - E7
+     - The own checks (scan shift, four-state check, cell list, clock report)
+       were not planned on the ECO's netlist, and a 16-input OR could take
+       cells off the approved list.
+     - Minor
+     - ``make eco-own-checks`` runs each own check on the ECO's final
+       database, netlist and views; the change is mapped with the reduced
+       views and the spliced netlist goes through the cell-list check.
+     - ``make eco-own-checks``; ``scripts/check_cells.py`` in the ECO's
+       netlist and final stages
+   * - E8
+     - A hand-drawn patch can differ from the patched RTL where the syntheses
+       encode state machines, and the ID must be forced only on the load
+       condition of prdata.
+     - Minor
+     - The patch is judged by sign-off's ``equiv`` against the patched RTL's
+       synthesis, register by register. A first version with bit 0 of the
+       access state as Idle failed it on prdata[1:0]; a SAT miter of their
+       next-state logic gave the condition that both syntheses use, and
+       ``equiv`` then passed.
+     - The ECO configuration's ``equiv`` and ``rtl``
+   * - E9
+     - The slack of the new summary paths from the far buses to window_rdata
+       was not known.
+     - Minor (risk)
+     - Measured on the ECO's extraction by the timing stage, which fails
+       under the +0.266 ns target on a touched path.
+     - ``flow/eco_rev2_timing.tcl``; the ECO configuration's ``slack``
+   * - E10
+     - The ID had no fields, so software that compares all 32 bits with
+       0x4D42_0001 rejects a release 1.2 part.
+     - Minor
+     - The interface defines bits 31:16 as the block and bits 15:0 as the
+       revision, and says that later revisions keep every register.
+     - ``+test=apb`` and ``+test=summary`` read ID
+   * - E11
+     - The specification's bundled-data rule (data set a cycle before its
+       toggle) does not hold for window counter reads, where window_rdata
+       loads on the edge that flips the acknowledge.
+     - Minor
+     - No fault: window_rdata holds until the next Decode, which needs a new
+       request, and the acknowledge takes at least two apb_clk edges against
+       the 8.695 ns bound on window_rdata. The ECO adds no crossing. The
+       sentence is left as it is.
+     - Sign-off's ``crossings`` (window_rdata is a qualified crossing) and
+       ``+test=window``

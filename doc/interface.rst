@@ -386,7 +386,8 @@ Register map
      - ID
      - RO
      - 0x4D42_0002 in revision 2; 0x4D42_0001 in revision 1 (section
-       Revisions).
+       Revisions). Bits 31:16 (0x4D42) name the block, bits 15:0 the
+       revision of the register map.
    * - 0x0004
      - CTRL
      - WO
@@ -456,15 +457,25 @@ acknowledge handshake, so they take wait states. They are refused while
 TEST_READY or APB_READY is 0. PROGRAM_STORE and RESULTS are also refused while
 BUSY is 1. The counters of the window read zero after the test domain's reset,
 and BUSN_DROPS, BUSN_FAILS and BUSN_STALLS are cleared when a run starts.
-RUN_SUMMARY is formed from BUSN_FAILS, BUSN_DROPS and BUSN_STALLS when it is
-read, so it reads zero after the test domain's reset, is cleared when a run
-starts, and otherwise shows the last run's counters. 0x010C is refused, and a
-write to 0x0108 is refused like a write to any other RO register.
+RUN_SUMMARY is formed in the test domain from BUSN_FAILS, BUSN_DROPS and
+BUSN_STALLS when it is read, so it reads zero after the test domain's reset,
+is cleared when a run starts, and otherwise shows the counters at the time of
+the read. 0x010C is refused, and a write to 0x0108 is refused like a write to
+any other RO register.
+
+After an accepted START, the counters and RUN_SUMMARY can still read values
+of the previous run until the test domain has started the new run: up to
+five ``test_clk`` cycles after it takes the start request, so within 125 ns
+of the write. BUSN_DROPS clears before BUSN_FAILS and BUSN_STALLS, so a read
+in that interval can show a mix of the two runs. The counters and
+RUN_SUMMARY are final for a run once BUSY reads 0.
 
 Revisions
 ~~~~~~~~~
 
-The ID register names the revision of the register map.
+The ID register names the revision of the register map in bits 15:0.
+Software tests bits 31:16 for the block and bits 15:0 for a least revision:
+a later revision keeps every register of an earlier one.
 
 .. list-table::
    :header-rows: 1

@@ -972,7 +972,8 @@ Registers
 
 The register map and the descriptor, March element, fuse word and log record
 formats are given in the Adapazari-MBIST interface, section Register map and
-the sections that follow it.
+the sections that follow it. Releases 1.0 and 1.1 implement revision 1 of the register
+map and release 1.2 revision 2 (section Revision 2).
 
 Floorplan
 ---------
@@ -1281,3 +1282,76 @@ Changes after freeze:
        netlist read a program store written by shift
      - 41,147 cells without ABC buffers (58,003 with them), 8,878 flops;
        52.0% in the fixed outline
+   * - Revision 2 of the register map: RUN_SUMMARY at 0x0108 and ID
+       0x4D42_0002 (section Revision 2), made as an ECO on release 1.1
+     - a new requirement on the register map after release 1.1, which is
+       signed off and whose layout is frozen
+     - the patched RTL synthesizes to 58,140 cells with ABC buffers and
+       keeps every register of release 1.1; the layout keeps release 1.1's
+       cells and adds the change (section Revision 2)
+
+Revision 2
+~~~~~~~~~~
+
+Revision 2 of the register map adds RUN_SUMMARY at 0x0108 and makes ID read
+0x4D42_0002 (Adapazari-MBIST interface, sections Register map and
+Revisions). It adds no port, pin or register. Release 1.2 is revision 2;
+releases 1.0 and 1.1 are revision 1.
+
+Release 1.1 is signed off and its layout is frozen, so revision 2 is made as
+an ECO on release 1.1's routed database, and the frozen design is left as it
+is:
+
+* The RTL, testbench, constraints and flow scripts of release 1.1 are not
+  edited, so that ``make`` still rebuilds release 1.1's database from a
+  clean checkout. The testbench and the bench's expected results stay in
+  the lock.
+* Every change to RTL, testbench, model and expected results is a patch in
+  ``eco/``, which ``make eco-src`` applies to a copy under
+  ``build/eco/src``. The patched RTL is synthesized as release 1.1's was,
+  with the same settings and cell list.
+* The netlist change is a small module of its own (``eco/rev2_change.sv``),
+  synthesized with the approved cells and spliced into release 1.1's final
+  database by a script that finds each net by the register or port it
+  belongs to (``flow/eco_rev2_netlist.tcl``). Sign-off's equivalence check
+  compares the result with the patched RTL's synthesis, register by
+  register.
+* The new cells go into free sites near the pins that they connect, in place
+  of filler cells; no cell of release 1.1 moves. Only the touched nets are
+  repaired and routed again, globally and then in detail. Setup and hold of
+  the paths through them are judged on extraction and repaired with delay
+  cells where hold misses.
+* The ECO has its own sign-off configuration with the same locked limits,
+  modes, corners and macros, a ``[frozen]`` table whose start is release
+  1.1's final database, and its own targets (below).
+
+The ECO starts only from release 1.1's final database: the build's hashes
+of its DEF and netlist must equal the release's (``eco/release_1.1.txt``),
+or the ECO stops.
+
+Release 1.1 has no spare cells, so the change adds cells in the base layers.
+A later change on this layout is again a base-layer ECO unless spare cells
+are placed first.
+
+Targets of the ECO:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Target
+   * - Cells of the start moved (``cells_moved``)
+     - 0
+   * - Cells added (``cells_added``)
+     - at most 300
+   * - Cells removed (``cells_removed``); fillers that make room are counted
+       apart
+     - at most 300
+   * - Nets routed again (``nets_rerouted``)
+     - at most 600, about 1% of the nets
+   * - Setup slack, func, slow
+     - at least +0.266 ns
+   * - Hold slack, func and shift, every corner
+     - at least 0
+   * - ``power_mw``, ``clock_power_mw``, bench workload
+     - at most 58 and 22 mW

@@ -10,7 +10,7 @@ ECO_PATCHES = eco/rtl.patch $(wildcard eco/tb.patch) $(wildcard eco/model.patch)
 
 # the patched copy, made again on every call (a copy and three patches)
 eco-src:
-	@rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC) && cp -r rtl tb model tests design.json $(ECO_SRC)/
+	@rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC) && cp -r rtl tb model tests scripts design.json $(ECO_SRC)/
 	@for p in $(ECO_PATCHES); do \
 	  patch -d $(ECO_SRC) -p1 -s --no-backup-if-mismatch -r - <$$p || { echo "eco-src: $$p does not apply"; exit 1; }; \
 	done
@@ -37,6 +37,7 @@ eco-synth: eco-src kit
 
 # the change spliced into release 1.1's final database, its new cells unplaced
 eco-netlist: eco-synth final
+	@sh flow/eco_start_check.sh $(FLOW_BUILD)/hashes/14_final.txt eco/release_1.1.txt
 	@$(ECO_STAGE) e2_netlist e1_synth "sh flow/eco_rev2_change.sh $(ECO_BUILD)/rev2_change \
 	  && ECO_START=$(FINAL)/final.odb ECO_CHANGE=$(ECO_BUILD)/rev2_change.json FLOW_BUILD=$(ECO_BUILD) \
 	  $(OPENROAD) flow/eco_rev2_netlist.tcl \
@@ -61,3 +62,136 @@ eco-route: eco-place
 	  && $(call extract,$(ECO_BUILD)/e4_route.odb,$(ECO_BUILD)/spef/e4_route,slow,e4_route) \
 	  && $(call extract,$(ECO_BUILD)/e4_route.odb,$(ECO_BUILD)/spef/e4_route,fast,e4_route)" \
 	  flow/eco_rev2_route.tcl flow/eco_rev2_place_lib.tcl flow/extract.tcl $(BACK)
+
+.PHONY: eco-timing
+
+# setup and hold of the touched paths on extraction, with delay cells where hold misses
+eco-timing: eco-route
+	@$(ECO_STAGE) e5_timing e4_route "FLOW_BUILD=$(ECO_BUILD) sh flow/eco_rev2_timing.sh" \
+	  flow/eco_rev2_timing.sh flow/eco_rev2_timing.tcl flow/eco_rev2_place_lib.tcl flow/extract.tcl $(BACK)
+
+# the ECO's final database, netlist, abstract, parasitics and timing models,
+# written by release 1.1's own final stage (flow/final.tcl, which reads the
+# database of its stage 13b_pins) on the ECO's timed database
+ECO_FINAL = $(ECO_BUILD)/final
+ECO_GDS_CMD = klayout -b -r flow/gds.py -rd def_file=$(ECO_FINAL)/final.def \
+  -rd 'lef_files=$(GDS_LEFS)' -rd 'gds_files=$(GDS_FILES)' -rd out_file=$(ECO_FINAL)/mbist.gds -rd top=mbist \
+  && klayout -b -r flow/picture.py -rd gds_file=$(ECO_FINAL)/mbist.gds -rd out_file=$(ECO_BUILD)/layout.png \
+  && PICTURE_DB=$(ECO_FINAL)/final.odb PICTURE_DATA=$(ECO_BUILD)/picture.txt $(OPENROAD) flow/picture_data.tcl \
+  && klayout -b -r flow/picture_units.py -rd data_file=$(ECO_BUILD)/picture.txt -rd out_file=$(ECO_BUILD)/units.png -rd mode=units \
+  && klayout -b -r flow/picture_units.py -rd data_file=$(ECO_BUILD)/picture.txt -rd out_file=$(ECO_BUILD)/tree.png -rd mode=tree
+
+.PHONY: eco-final eco-gds eco
+
+eco-final: eco-timing
+	@$(ECO_STAGE) e6_final e5_timing "cp $(ECO_BUILD)/e5_timing.odb $(ECO_BUILD)/13b_pins.odb \
+	  && FLOW_BUILD=$(ECO_BUILD) $(OPENROAD) flow/final.tcl \
+	  && EXTRACT_SDC=$(ECO_FINAL)/mbist.sdc FLOW_BUILD=$(ECO_BUILD) $(call extract,$(ECO_FINAL)/final.odb,$(ECO_FINAL)/mbist,slow,e6_final) \
+	  && FLOW_BUILD=$(ECO_BUILD) $(call extract,$(ECO_FINAL)/final.odb,$(ECO_FINAL)/mbist,typ,e6_final) \
+	  && FLOW_BUILD=$(ECO_BUILD) $(call extract,$(ECO_FINAL)/final.odb,$(ECO_FINAL)/mbist,fast,e6_final) \
+	  && for corner in slow typ fast; do FLOW_BUILD=$(ECO_BUILD) MODEL_CORNER=\$$corner $(OPENROAD) flow/timing_model.tcl || exit 1; done" \
+	  flow/final.tcl flow/extract.tcl flow/timing_model.tcl scripts/check_cells.py $(BACK)
+
+eco-gds: eco-final
+	@$(ECO_STAGE) e7_gds e6_final "$(ECO_GDS_CMD)" flow/gds.py flow/picture.py flow/picture_data.tcl flow/picture_units.py
+
+# release 1.2's layout from release 1.1's
+eco: eco-gds
+
+# the hand-off views of release 1.2, built from the ECO's final database by
+# release 1.1's hand-off rules
+ECO_HANDOFF = $(ECO_BUILD)/handoff
+ECO_HANDOFF_ARGS = HANDOFF_FINAL=$(ECO_FINAL) HANDOFF=$(ECO_HANDOFF)
+
+.PHONY: eco-handoff eco-views eco-own-checks
+
+eco-handoff: eco-gds
+	@$(MAKE) --no-print-directory handoff-views $(ECO_HANDOFF_ARGS)
+
+eco-views: eco-handoff
+	@$(MAKE) --no-print-directory views $(ECO_HANDOFF_ARGS) VIEWS_DIR=views
+
+# the own checks on the ECO's final database, netlist and views, each run even
+# when another fails
+ECO_OWN_CHECKS = eco-start-check-bad eco-scan-shift eco-port-skew eco-port-skew-bad eco-clock-report \
+  eco-weak-drivers eco-weak-drivers-bad eco-final-cells eco-final-floorplan eco-xcheck eco-xcheck-netlist \
+  eco-handoff-check eco-handoff-check-bad
+.PHONY: $(ECO_OWN_CHECKS)
+eco-own-checks: eco-gds
+	@failed=""; \
+	for check in $(ECO_OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "ECO own checks failed:$$failed"; exit 1; fi; \
+	echo "ECO own checks passed: $(ECO_OWN_CHECKS)"
+
+# the start check must fail on a start whose DEF differs from the release's
+eco-start-check-bad:
+	@mkdir -p $(ECO_BUILD)/checks
+	@sed 's/^14_final def \([0-9a-f]*\) final\/final.odb$$/14_final def 0000000000000000 final\/final.odb/' \
+	  $(FLOW_BUILD)/hashes/14_final.txt >$(ECO_BUILD)/checks/moved_start.txt
+	@! sh flow/eco_start_check.sh $(ECO_BUILD)/checks/moved_start.txt eco/release_1.1.txt \
+	  >$(ECO_BUILD)/checks/moved_start.log 2>&1 || { echo "the start check passed a start that is not release 1.1's"; exit 1; }
+	@grep -q '^ECO START FAIL: final/final.odb' $(ECO_BUILD)/checks/moved_start.log \
+	  || { echo "the start check did not name the database"; exit 1; }
+	@echo "the start check failed on a start that is not release 1.1's, as it must"
+
+eco-scan-shift:
+	sh scripts/scan_shift.sh $(ECO_FINAL)/final.v
+
+eco-port-skew:
+	PORT_SKEW_DB=$(ECO_FINAL)/final.odb PORT_SKEW_SPEF=$(ECO_FINAL)/mbist_%c.spef \
+	  PORT_SKEW_REPORTS=build/checks/port_skew/eco openroad -no_init -no_splash -exit scripts/port_skew.tcl
+
+eco-port-skew-bad:
+	@mkdir -p build/checks/port_skew
+	@PORT_SKEW_CORNER=slow PORT_SKEW_HOOK=tests/port_skew/late_leaf.tcl PORT_SKEW_DB=$(ECO_FINAL)/final.odb \
+	  PORT_SKEW_SPEF=$(ECO_FINAL)/mbist_%c.spef PORT_SKEW_REPORTS=build/checks/port_skew/eco_late_leaf \
+	  openroad -no_init -no_splash -exit -threads 2 scripts/port_skew.tcl >build/checks/port_skew/eco_late_leaf.log 2>&1; \
+	  test $$? -eq 1 || { echo "port skew did not fail on the planted late leaf"; exit 1; }
+	@register=$$(sed -n 's/^late leaf .* ahead of //p' build/checks/port_skew/eco_late_leaf.log); \
+	  test -n "$$register" || { echo "port skew: the planted late leaf was not placed"; exit 1; }; \
+	  grep -qF "PORT SKEW FAIL: slow scan_out $$register/CLK arrives" build/checks/port_skew/eco_late_leaf.log \
+	    || { echo "port skew did not name $$register"; exit 1; }; \
+	  echo "port skew failed on the planted late leaf at $$register, as it must"
+
+eco-clock-report:
+	CLOCK_REPORT_DB=$(ECO_FINAL)/final.odb CLOCK_REPORT_SPEF=$(ECO_FINAL)/mbist_%c.spef \
+	  CLOCK_REPORT_OUT=build/checks/clock_report_eco openroad -no_init -no_splash -exit scripts/clock_report.tcl
+
+eco-weak-drivers:
+	WEAK_DB=$(ECO_FINAL)/final.odb WEAK_SPEF=$(ECO_FINAL)/mbist_slow.spef WEAK_OUT=build/checks/weak_drivers_eco.rpt \
+	  openroad -no_init -no_splash -exit -threads 4 scripts/weak_drivers.tcl
+
+eco-weak-drivers-bad:
+	@mkdir -p build/checks/weak_drivers_bad_eco
+	@WEAK_HOOK=tests/weak_drivers/slow_buffer.tcl WEAK_DB=$(ECO_FINAL)/final.odb WEAK_SPEF=$(ECO_FINAL)/mbist_slow.spef \
+	  WEAK_OUT=build/checks/weak_drivers_bad_eco/weak_drivers.rpt openroad -no_init -no_splash -exit -threads 4 \
+	  scripts/weak_drivers.tcl >build/checks/weak_drivers_bad_eco/slow_buffer.log 2>&1; \
+	  test $$? -eq 1 || { echo "weak drivers did not fail on the planted sg13g2_buf_1"; exit 1; }
+	@cell=$$(sed -n 's/^slow buffer \([^ ]*\) made sg13g2_buf_1 on .*/\1/p' build/checks/weak_drivers_bad_eco/slow_buffer.log); \
+	  test -n "$$cell" || { echo "weak drivers: the planted sg13g2_buf_1 was not placed"; exit 1; }; \
+	  grep -q "^WEAK DRIVERS FAIL: $$cell/X  *sg13g2_buf_1  *[0-9.]* ns" build/checks/weak_drivers_bad_eco/slow_buffer.log \
+	    || { echo "weak drivers did not name $$cell on its slew"; exit 1; }; \
+	  echo "weak drivers failed on the planted sg13g2_buf_1 at $$cell, on its slew, as it must"
+
+eco-final-cells:
+	python3 scripts/check_cells.py $(ECO_FINAL)/final.v $(KIT_DIR)/approved_cells.txt
+
+eco-final-floorplan:
+	PLACED_DB=$(ECO_FINAL)/final.odb $(OPENROAD) scripts/check_floorplan.tcl
+
+# the four-state reset check on the patched RTL, with the patched bench
+eco-xcheck: eco-src
+	sh $(ECO_SRC)/scripts/xcheck.sh
+
+# and on the ECO's final netlist in place of the RTL's top
+eco-xcheck-netlist: eco-src
+	@mkdir -p $(ECO_SRC)/build/netlist && cp $(ECO_FINAL)/final.v $(ECO_SRC)/build/netlist/mbist.sv
+	sh $(ECO_SRC)/scripts/xcheck.sh build/netlist/mbist.sv
+
+eco-handoff-check:
+	@$(MAKE) --no-print-directory handoff-check $(ECO_HANDOFF_ARGS)
+
+eco-handoff-check-bad:
+	@$(MAKE) --no-print-directory handoff-check-bad $(ECO_HANDOFF_ARGS)

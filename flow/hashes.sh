@@ -45,7 +45,7 @@ case $name in
             "$build/1_2_yosys.v"
         file_hash "$build/1_synth.odb"
         def_hash "$build/1_synth.odb" ;;
-    14_final)
+    14_final|e6_final)
         final=$build/final
         file_hash "$final/final.odb"
         def_hash "$final/final.odb"
@@ -55,7 +55,7 @@ case $name in
             line spef "$(grep -v '^\*DATE' "$final/mbist_$corner.spef" | sha)" "$final/mbist_$corner.spef"
             file_hash "$final/mbist_$corner.lib"
         done ;;
-    15_gds)
+    15_gds|e7_gds)
         file_hash "$build/final/mbist.gds"
         for picture in layout units tree; do file_hash "$build/$picture.png"; done ;;
     *)

@@ -35,17 +35,18 @@ lib = "build/kit/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
 name = "fast_1p32V_m40C"
 lib = "build/kit/lib/sg13g2_stdcell_fast_1p32V_m40C.lib"
 
-# released hand-off views, equal to the ones that make handoff builds from the final database
+# release 1.1's hand-off views (views/1.1), equal to the ones that make handoff
+# builds from its final database; release 1.2's are checked by signoff/mbist_eco.toml
 [[rebuilt]]
-committed = "views/*.lef"
+committed = "views/1.1/*.lef"
 built = "build/handoff/*.lef"
 
 [[rebuilt]]
-committed = "views/*.lib"
+committed = "views/1.1/*.lib"
 built = "build/handoff/*.lib"
 
 [[rebuilt]]
-committed = "views/*.csv"
+committed = "views/1.1/*.csv"
 built = "build/handoff/*.csv"
 
 [files]

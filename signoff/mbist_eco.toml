@@ -3,7 +3,7 @@
 # are release 1.1's; the design is the patched copy that make eco-src writes,
 # and the layout the ECO's final database.
 include = "signoff/mbist.limits.toml"
-name = "mbist"
+name = "mbist-eco"
 design = "eco/design.json"
 
 # a flat block of about 60,000 cells and eight macros on a 2.9 mm2 die: every
@@ -157,7 +157,15 @@ figure = "setup_slack_func_slow_1p08V_125C_ns"
 min = 0.266
 
 [[goal]]
+figure = "hold_slack_func_slow_1p08V_125C_ns"
+min = 0
+
+[[goal]]
 figure = "hold_slack_func_fast_1p32V_m40C_ns"
+min = 0
+
+[[goal]]
+figure = "hold_slack_shift_slow_1p08V_125C_ns"
 min = 0
 
 [[goal]]
