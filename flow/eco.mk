@@ -81,7 +81,7 @@ ECO_GDS_CMD = klayout -b -r flow/gds.py -rd def_file=$(ECO_FINAL)/final.def \
   && klayout -b -r flow/picture_units.py -rd data_file=$(ECO_BUILD)/picture.txt -rd out_file=$(ECO_BUILD)/units.png -rd mode=units \
   && klayout -b -r flow/picture_units.py -rd data_file=$(ECO_BUILD)/picture.txt -rd out_file=$(ECO_BUILD)/tree.png -rd mode=tree
 
-.PHONY: eco-final eco-gds eco
+.PHONY: eco-final eco-gds
 
 eco-final: eco-timing
 	@$(ECO_STAGE) e6_final e5_timing "cp $(ECO_BUILD)/e5_timing.odb $(ECO_BUILD)/13b_pins.odb \
@@ -95,8 +95,8 @@ eco-final: eco-timing
 eco-gds: eco-final
 	@$(ECO_STAGE) e7_gds e6_final "$(ECO_GDS_CMD)" flow/gds.py flow/picture.py flow/picture_data.tcl flow/picture_units.py
 
-# release 1.2's layout from release 1.1's
-eco: eco-gds
+# release 1.2's layout from release 1.1's (the first ECO round of release 1.1's
+# own flow is the target eco, flow/back.mk)
 
 # the hand-off views of release 1.2, built from the ECO's final database by
 # release 1.1's hand-off rules

@@ -82,8 +82,9 @@ proc pin_mean {inst targets} {
   return [list [expr {$sx / $n}] [expr {$sy / $n}]]
 }
 
-# places each cell of the list in the run of free sites nearest its target
-proc place_new {insts} {
+# places each cell of the list in the run of free sites nearest its target:
+# the one given for it, else the mean of its pins
+proc place_new {insts {given {}}} {
   set targets [dict create]
   foreach inst $insts {
     if {[$inst isPlaced]} {
@@ -93,7 +94,9 @@ proc place_new {insts} {
   }
   for {set round 0} {$round < 8} {incr round} {
     foreach inst $insts {
-      if {![$inst isPlaced] || $round > 0} {
+      if {[dict exists $given [$inst getName]]} {
+        dict set targets [$inst getName] [dict get $given [$inst getName]]
+      } elseif {![$inst isPlaced] || $round > 0} {
         dict set targets [$inst getName] [pin_mean $inst $targets]
       }
     }

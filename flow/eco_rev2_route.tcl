@@ -90,14 +90,58 @@ global_route -end_incremental -congestion_report_file $reports/e4_route_congesti
 
 set route_options [list -output_drc $reports/e4_route_drc.rpt -verbose 1]
 detailed_route {*}$route_options
-set rounds 0
-while {[check_antennas] > 0 && $rounds < 2} {
-  repair_antennas sg13g2_antennanp -ratio_margin 20
-  detailed_route {*}$route_options
-  incr rounds
+# antennas: each pin that check_antennas reports gets a diode beside it,
+# placed in free sites like the change's cells, and its net is routed again;
+# repair_antennas would legalize its diodes with the placer, which stops on
+# the start's fillers (DPL-0036, first try of this stage), and its jumpers
+# mended none of the seven violations of the second try. Routing can open a
+# net elsewhere and move a wire, so the check is repeated, three passes at most.
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set diodes {}
+proc antenna_pins {report} {
+  set pins [dict create]
+  set stream [open $report]
+  set net ""
+  foreach line [split [read $stream] \n] {
+    if {[regexp {^Net: (\S+)} $line -> net]} { continue }
+    if {[regexp {^\s+Pin:\s+(\S+)/(\S+) } $line -> inst pin]} { dict lappend pins $net [list $inst $pin] }
+  }
+  close $stream
+  return $pins
 }
-reroute_open_nets $route_options
-check_antennas -report_file $reports/e4_route_antennas.rpt
+for {set pass 1} {1} {incr pass} {
+  reroute_open_nets $route_options
+  set count [check_antennas -report_file $reports/e4_route_antennas_$pass.rpt]
+  if {$count == 0} { break }
+  if {$pass > 3} { fail "$count antenna violations left after three passes ($reports/e4_route_antennas_$pass.rpt)" }
+  set pins [antenna_pins $reports/e4_route_antennas_$pass.rpt]
+  if {![dict size $pins]} { fail "$count antenna violations, none read from $reports/e4_route_antennas_$pass.rpt" }
+  set targets [dict create]
+  set new {}
+  dict for {name list} $pins {
+    set net [$block findNet $name]
+    foreach entry [lsort -unique $list] {
+      lassign $entry inst pin
+      set iterm [[$block findInst $inst] findITerm $pin]
+      set diode [odb::dbInst_create $block $diode_master [format eco_rev2_antenna_%03d [expr {[llength $diodes] + 1}]]]
+      [$diode findITerm A] connect $net
+      lassign [$iterm getAvgXY] found x y
+      dict set targets [$diode getName] [list $x $y]
+      lappend diodes $diode
+      lappend new $diode
+    }
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    dict set touched $name 1
+  }
+  global_connect
+  puts "eco_rev2_route: pass $pass, $count antenna violations, [llength $new] diodes on [dict size $pins] nets"
+  place_new $new $targets
+  global_route -start_incremental
+  global_route -end_incremental
+  detailed_route {*}$route_options
+}
+puts "eco_rev2_route: no antenna violation after [llength $diodes] diodes"
+file copy -force $reports/e4_route_antennas_$pass.rpt $reports/e4_route_antennas.rpt
 
 # the sites that new cells left free in the fillers' runs are filled again
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

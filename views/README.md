@@ -1,9 +1,11 @@
 # Adapazari-MBIST hand-off views
 
-These are the block's views for chip integration. Each is generated from the
-final database of the flow by `make handoff`, which writes them to
-`build/handoff/`, and `make views` copies the released ones here. None is
-edited by hand. The Liberty and LEF files name their generator in their first
+These are the block's views for chip integration. This folder holds release
+1.2's views (register map revision 2), generated from the ECO's final database
+by `make eco-handoff`, which writes them to `build/eco/handoff/`, and copied
+here by `make eco-views`. Release 1.1's views are in `views/1.1/`, generated
+from release 1.1's final database by `make handoff` (`build/handoff/`) and
+copied there by `make views VIEWS_DIR=views/1.1`. None is edited by hand. The Liberty and LEF files name their generator in their first
 line. The pin order is a plain CSV file and carries no comment, and its
 generator is named below.
 
@@ -90,17 +92,21 @@ outputs of each test bus, the fuse link, the scan ports and the resets.
 
 ## Which build the views describe
 
-The views describe one database: the build of the flow of commit c922b1e
-(the scripted clock distribution with levels 2 and 3 cut by span, and the
-second ECO round that resizes weak drivers and buffers heavily loaded macro
-pins), whose final DEF hashes to 94163867a4978894 (sha256 prefix, comment
-lines left out) and whose netlist hashes to 3b739a2c7973aa61: release 1.1.
-They were written by run r22, and run r23 wrote the same files from an
-empty folder. Release 1.0's views (final DEF e16279c90a8ec2ce) are in
-the history of this folder.
-Sign-off's `rebuilt` check holds them equal to a
-rebuild only where the tools hash as in the run record's `tools.txt`, since a
-build of the same commit elsewhere, with tools of the same version labels,
-routed differently (run r17). `make` prints the hashes of each stage, so a
-rebuild can first be compared with the release stage by stage. Where its final
-DEF differs, the views in `build/handoff/` describe that build and not these.
+The views of `views/1.1/` describe one database: the build of the flow of
+commit c922b1e (the scripted clock distribution with levels 2 and 3 cut by
+span, and the second ECO round that resizes weak drivers and buffers heavily
+loaded macro pins), whose final DEF hashes to 94163867a4978894 (sha256
+prefix, comment lines left out) and whose netlist hashes to
+3b739a2c7973aa61: release 1.1. They were written by run r22, and run r23
+wrote the same files from an empty folder. Release 1.0's views (final DEF
+e16279c90a8ec2ce) are in the history of this folder.
+
+The views of this folder describe release 1.2: the ECO of revision 2 on that
+database (`flow/eco.mk`), as the README's section Releases gives its hashes.
+They were written by run r24.
+
+Sign-off's `rebuilt` check holds each set equal to a rebuild: `views/1.1/`
+in `signoff/mbist.toml` and this folder in `signoff/mbist_eco.toml`. `make`
+prints the hashes of each stage, so a rebuild can first be compared with
+the release stage by stage. Where its final DEF differs, the views that it
+builds describe that build and not these.
