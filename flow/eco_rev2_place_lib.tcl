@@ -52,13 +52,38 @@ foreach y [lsort -integer [array names orient_at]] {
 }
 puts "eco_rev2_place: [llength $runs] runs of free sites"
 
-# the mean of the placed pins on a cell's signal nets, other new cells counted
-# at their targets
+# a cell's target: the pin of a start register that it drives, if any, else
+# the mean of the placed pins on its nets, other new cells counted at their
+# targets. The first try took the mean for every cell, which drew the last
+# gate of each summary bit 1 mm away from its register towards the far buses
+# (0.24 pF and 1.5 ns of slew at the D pin, setup +0.001 ns); the second took
+# the mean of the loads alone, which packed every gate of the summary beside
+# test_ctrl's counter multiplexer, and detailed routing stalled there at
+# about 2,150 violations.
+array set ::loads_only {}
 proc pin_mean {inst targets} {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} { continue }
+    foreach other [[$iterm getNet] getITerms] {
+      set cell [$other getInst]
+      if {[dict exists $::start_cells [$cell getName]] && [[$other getMTerm] getName] eq "D"
+          && [[$cell getMaster] findMTerm Q] ne "NULL"} {
+        lassign [$other getAvgXY] found x y
+        if {$found} { return [list $x $y] }
+      }
+    }
+  }
+  set ::loads_only([$inst getName]) 0
+  set mean [pin_mean_of $inst $targets]
+  if {$mean eq {}} { fail "[$inst getName] connects no placed pin" }
+  return $mean
+}
+proc pin_mean_of {inst targets} {
   set sx 0.0; set sy 0.0; set n 0
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} { continue }
+    if {$::loads_only([$inst getName]) && ![$iterm isOutputSignal]} { continue }
     foreach other [$net getITerms] {
       set cell [$other getInst]
       if {$cell eq $inst} { continue }
@@ -74,11 +99,11 @@ proc pin_mean {inst targets} {
       set sx [expr {$sx + $x}]; set sy [expr {$sy + $y}]; incr n
     }
     foreach bterm [$net getBTerms] {
-      lassign [[$bterm getBBox] getBox] x0 y0 x1 y1
-      set sx [expr {$sx + ($x0 + $x1) / 2}]; set sy [expr {$sy + ($y0 + $y1) / 2}]; incr n
+      set box [$bterm getBBox]
+      set sx [expr {$sx + ([$box xMin] + [$box xMax]) / 2}]; set sy [expr {$sy + ([$box yMin] + [$box yMax]) / 2}]; incr n
     }
   }
-  if {$n == 0} { fail "[$inst getName] connects no placed pin" }
+  if {$n == 0} { return {} }
   return [list [expr {$sx / $n}] [expr {$sy / $n}]]
 }
 

@@ -53,8 +53,12 @@ foreach net [$block getNets] {
 }
 write_timing_reports e4_route_before
 report_stage e4_route_before
-# slew, capacitance and fanout of the touched nets; their timing is judged and
+# slew, capacitance and fanout of the touched nets, on parasitics estimated
+# from their global routes (without this estimate the repair saw no wire on
+# the new nets, and the timing stage's repair of 70 slew misses then left
+# detailed routing stuck at 6 to 12 violations); their timing is judged and
 # repaired on extracted parasitics in the next stage
+estimate_parasitics -global_routing
 repair_design
 foreach inst [$block getInsts] { $inst setDoNotTouch 0 }
 foreach net [$block getNets] { $net setDoNotTouch 0 }
@@ -143,10 +147,14 @@ for {set pass 1} {1} {incr pass} {
 puts "eco_rev2_route: no antenna violation after [llength $diodes] diodes"
 file copy -force $reports/e4_route_antennas_$pass.rpt $reports/e4_route_antennas.rpt
 
-# the sites that new cells left free in the fillers' runs are filled again
-filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+# the sites that new cells left free in the fillers' runs are filled again,
+# by fillers of their own names: filler_placement names its cells by row and
+# index, which would give a new filler the name of a removed one
+filler_placement -prefix ECO_REV2_FILLER_ {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement -verbose
+# the database is kept before the last check, so that a failure can be read
+write_db $build/e4_route_unchecked.odb
 set gone [check_start_cells]
 
 set stream [open $reports/e4_route.txt w]

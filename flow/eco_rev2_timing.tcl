@@ -1,5 +1,6 @@
 # Release 1.2, fourth ECO stage: setup and hold of the paths through the
-# touched nets, on the extraction of the routed ECO, and their repair.
+# touched nets, on the extraction of the routed ECO, and their repair; and the
+# electrical repair of the touched nets on that extraction.
 #
 # The endpoints are those that a touched net reaches. A hold miss at such an
 # endpoint, at either corner, gets a delay cell at its pin (insert_buffer
@@ -42,13 +43,13 @@ close $stream
 set touched [lsort -unique $touched]
 set drivers {}
 foreach name $touched {
-  set net [$block findNet $name]
-  if {$net eq "NULL"} { continue }
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} { lappend drivers [sta::db_pin_to_sta $iterm] }
-  }
-  foreach bterm [$net getBTerms] { lappend drivers [get_ports [$bterm getName]] }
+  if {[$block findNet $name] eq "NULL"} { continue }
+  set net [get_nets -quiet $name]
+  if {[llength $net] != 1} { fail "touched net $name not found by the timer" }
+  lappend drivers {*}[get_pins -quiet -of_objects $net -filter "direction == output"]
+  lappend drivers {*}[get_ports -quiet -of_objects $net -filter "direction == input"]
 }
+if {![llength $drivers]} { fail "no driver of a touched net found" }
 set endpoints [lsort -unique [lmap pin [get_fanout -from $drivers -endpoints_only -flat] {get_full_name $pin}]]
 puts "eco_rev2_timing: round $round, [llength $endpoints] endpoints behind [llength $touched] touched nets"
 
@@ -80,17 +81,10 @@ if {$worst_setup < $setup_target} {
   puts "eco_rev2_timing: FAIL, setup slack $worst_setup ns on a touched path, under the target of $setup_target ns"
   exit 1
 }
-if {![llength $misses]} {
-  puts "eco_rev2_timing: no hold miss; the database is final"
-  write_db $build/e5_timing.odb
-  exit 0
-}
-if {$round >= 3} {
-  puts "eco_rev2_timing: FAIL, hold misses left after three rounds"
-  exit 1
-}
-
-# a delay cell at each pin that misses hold
+# the electrical repair of the touched nets on their extraction, with every
+# other net and every cell of the start held by dont_touch as in the routing
+# stage; the global routes come first, so that new cells are routed
+# incrementally
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
@@ -98,7 +92,39 @@ set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
 global_route -congestion_iterations 30
 global_route -start_incremental
-set added {}
+set before [dict create]
+foreach inst [$block getInsts] { dict set before [$inst getName] 1 }
+set is_touched [dict create]
+foreach name $touched { dict set is_touched $name 1 }
+foreach inst [$block getInsts] {
+  if {[dict exists $start_cells [$inst getName]]} { $inst setDoNotTouch 1 }
+}
+foreach net [$block getNets] {
+  if {![dict exists $is_touched [$net getName]] && [$net getSigType] ni {POWER GROUND}} { $net setDoNotTouch 1 }
+}
+repair_design
+foreach inst [$block getInsts] { $inst setDoNotTouch 0 }
+foreach net [$block getNets] { $net setDoNotTouch 0 }
+set added [lmap inst [$block getInsts] {expr {[dict exists $before [$inst getName]] ? [continue] : $inst}}]
+puts "eco_rev2_timing: the electrical repair of the touched nets added [llength $added] cells"
+foreach inst $added {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { lappend touched [$net getName] }
+  }
+}
+
+if {![llength $misses] && ![llength $added]} {
+  puts "eco_rev2_timing: no hold miss and no electrical repair; the database is final"
+  write_db $build/e5_timing.odb
+  exit 0
+}
+if {$round >= 3} {
+  puts "eco_rev2_timing: FAIL, hold misses or electrical repairs left after three rounds"
+  exit 1
+}
+
+# a delay cell at each pin that misses hold
 set index 0
 foreach miss $misses {
   set pin [get_pins [lindex $miss 0]]
@@ -122,7 +148,7 @@ set route_options [list -output_drc $reports/e5_timing_round${round}_drc.rpt -ve
 detailed_route {*}$route_options
 reroute_open_nets $route_options
 check_antennas -report_file $reports/e5_timing_round${round}_antennas.rpt
-filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+filler_placement -prefix ECO_REV2_ROUND${round}_FILLER_ {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement -verbose
 check_start_cells
