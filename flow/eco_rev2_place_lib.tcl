@@ -137,8 +137,13 @@ proc place_new {insts {given {}}} {
     set index 0
     foreach run $::runs {
       lassign $run x0 x1 y
-      if {$x1 - $x0 >= $width} {
-        set x [expr {max($x0, min($x1 - $width, int($tx - $width / 2)))}]
+      # a free site is kept on either side, so that the new cell's pins do
+      # not abut a neighbour's: the third try, with cells flush against
+      # their neighbours, left detailed routing at 7 violations between new
+      # nets and old ones at the pins on Metal2
+      set margin $::site_width
+      if {$x1 - $x0 >= $width + 2 * $margin} {
+        set x [expr {max($x0 + $margin, min($x1 - $width - $margin, int($tx - $width / 2)))}]
         set x [expr {$x0 + (($x - $x0) / $::site_width) * $::site_width}]
         set cost [expr {abs($x + $width / 2 - $tx) + abs($y + $::row_height / 2 - $ty)}]
         if {$best < 0 || $cost < $best_cost} {
@@ -210,4 +215,54 @@ proc check_start_cells {} {
   if {$moved} { fail "$moved cells of the start moved, resized, turned or removed" }
   puts "eco_rev2: no cell of the start moved; $gone fillers gave their sites to new cells"
   return $gone
+}
+
+# detailed routing with a bounded number of iterations, then the wires of every
+# net that a remaining violation names (or of every signal net on a named
+# cell) are removed and routed again, twice at most; the stage fails if a
+# violation is left. An unbounded run of this ECO's second placement stalled
+# at 6 to 8 violations for over a dozen iterations of about a minute each.
+proc drc_nets {report} {
+  set nets [dict create]
+  if {![file exists $report]} { return {} }
+  set stream [open $report]
+  set text [read $stream]
+  close $stream
+  foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
+    if {[$::block findNet $name] ne "NULL"} { dict set nets $name 1 }
+  }
+  foreach {match name} [regexp -all -inline {inst:(\S+)} $text] {
+    set inst [$::block findInst $name]
+    if {$inst eq "NULL"} { continue }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set nets [$net getName] 1 }
+    }
+  }
+  return [dict keys $nets]
+}
+proc drc_count {report} {
+  if {![file exists $report]} { return 0 }
+  set stream [open $report]
+  set count [regexp -all -line {^\s*violation type:} [read $stream]]
+  close $stream
+  return $count
+}
+proc route_clean {report} {
+  set options [list -output_drc $report -verbose 1 -droute_end_iter 10]
+  detailed_route {*}$options
+  for {set pass 1} {[drc_count $report] > 0} {incr pass} {
+    set nets [drc_nets $report]
+    if {$pass > 2} { fail "[drc_count $report] routing violations left after two passes of rerouting ($report)" }
+    if {![llength $nets]} { fail "[drc_count $report] routing violations name no net ($report)" }
+    puts "eco_rev2: [drc_count $report] routing violations; wires of [llength $nets] nets removed and routed again"
+    foreach name $nets {
+      set net [$::block findNet $name]
+      if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+      dict set ::touched $name 1
+    }
+    global_route -start_incremental
+    global_route -end_incremental
+    detailed_route {*}$options
+  }
 }

@@ -54,11 +54,12 @@ foreach net [$block getNets] {
 write_timing_reports e4_route_before
 report_stage e4_route_before
 # slew, capacitance and fanout of the touched nets, on parasitics estimated
-# from their global routes (without this estimate the repair saw no wire on
-# the new nets, and the timing stage's repair of 70 slew misses then left
-# detailed routing stuck at 6 to 12 violations); their timing is judged and
-# repaired on extracted parasitics in the next stage
-estimate_parasitics -global_routing
+# from placement (without an estimate the repair saw no wire on the new nets,
+# and the timing stage's repair of 70 slew misses then left detailed routing
+# stuck at 6 to 12 violations; the estimate from global routes stopped with
+# RSZ-0074 on a touched net); their timing is judged and repaired on
+# extracted parasitics in the next stage
+estimate_parasitics -placement
 repair_design
 foreach inst [$block getInsts] { $inst setDoNotTouch 0 }
 foreach net [$block getNets] { $net setDoNotTouch 0 }
@@ -92,8 +93,8 @@ foreach name [dict keys $touched] {
 puts "eco_rev2_route: [dict size $touched] nets touched, $rewired wires removed"
 global_route -end_incremental -congestion_report_file $reports/e4_route_congestion.rpt
 
-set route_options [list -output_drc $reports/e4_route_drc.rpt -verbose 1]
-detailed_route {*}$route_options
+set route_options [list -output_drc $reports/e4_route_drc.rpt -verbose 1 -droute_end_iter 10]
+route_clean $reports/e4_route_drc.rpt
 # antennas: each pin that check_antennas reports gets a diode beside it,
 # placed in free sites like the change's cells, and its net is routed again;
 # repair_antennas would legalize its diodes with the placer, which stops on
@@ -142,7 +143,7 @@ for {set pass 1} {1} {incr pass} {
   place_new $new $targets
   global_route -start_incremental
   global_route -end_incremental
-  detailed_route {*}$route_options
+  route_clean $reports/e4_route_drc.rpt
 }
 puts "eco_rev2_route: no antenna violation after [llength $diodes] diodes"
 file copy -force $reports/e4_route_antennas_$pass.rpt $reports/e4_route_antennas.rpt

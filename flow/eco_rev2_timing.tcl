@@ -144,8 +144,9 @@ foreach name [lsort -unique $touched] {
   if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
 global_route -end_incremental -congestion_report_file $reports/e5_timing_round${round}_congestion.rpt
-set route_options [list -output_drc $reports/e5_timing_round${round}_drc.rpt -verbose 1]
-detailed_route {*}$route_options
+set route_options [list -output_drc $reports/e5_timing_round${round}_drc.rpt -verbose 1 -droute_end_iter 10]
+set touched [dict create]
+route_clean $reports/e5_timing_round${round}_drc.rpt
 reroute_open_nets $route_options
 check_antennas -report_file $reports/e5_timing_round${round}_antennas.rpt
 filler_placement -prefix ECO_REV2_ROUND${round}_FILLER_ {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -7,28 +7,27 @@ spare columns, and sends one 64-bit fuse word per memory to the fuse
 controller. It is closed flat in IHP SG13G2 on a reduced, approved cell list,
 with eight SRAM macros, as the level `mbist`.
 
-![Cells by unit, the macros and the clock trunk, release 1.1 (run r23)](runs/r23/units.png)
+![Cells by unit, the macros and the clock trunk, release 1.2 (run r24)](runs/r24/units.png)
 
 Cells are coloured by unit, the macros are grey, and the red lines join the
-clock tree's trunk buffers. The routed layout is `runs/r23/layout.png`, and
-the whole clock tree `runs/r23/tree.png`. Release 1.0's are in `runs/r17/`.
+clock tree's trunk buffers. The routed layout is `runs/r24/layout.png`, and
+the whole clock tree `runs/r24/tree.png`. Release 1.1's are in `runs/r23/`,
+release 1.0's in `runs/r17/`.
 
 ## Status
 
-Release 1.1 (commit 8e5592c, run r23) is the signed-off release: a clean
-clone built from an empty folder gave **SIGNOFF PASS** with `make signoff
-SIGNOFF_ARGS=--record`, every own check passed, and `signoff run
-signoff/mbist.toml --release` passed on the same build. The clone was made
-at c84603f and moved forward twice without a change in its checkout: to
-c922b1e before the second ECO round, whose threshold that commit changes,
-and to 8e5592c, which adds only the views, before sign-off (`runs/r23.rst`). It
-rebuilds the block from the clock tree on with the scripted clock
-distribution of the specification (section Clock distribution;
-`flow/cts.tcl`, `flow/clock_plan.tcl`) and meets every target of the table
-below. RTL freeze stands (specification, section RTL freeze), and the
-outline is fixed: core 3,396.96 x 831.60 um, die 3,417.12 x 854.28 um
-(specification, section Outline). Release 1.0 (commit 56a6467, run r16)
-stays in the table of releases.
+@STATUS12@
+
+Release 1.1 (commit 8e5592c, run r23) is signed off, and its layout is
+frozen: a clean clone built from an empty folder gave **SIGNOFF PASS** with
+`make signoff SIGNOFF_ARGS=--record`, every own check passed, and `signoff
+run signoff/mbist.toml --release` passed on the same build (`runs/r23.rst`).
+In run r24, at commit @C24@, its configuration gave SIGNOFF PASS again (30
+passed) and `--release` passed (31 passed), with every figure equal to r23's,
+and every own check passed on its database. RTL freeze stands (specification,
+section RTL freeze), and the outline is fixed: core 3,396.96 x 831.60 um, die
+3,417.12 x 854.28 um (specification, section Outline). Release 1.0 (commit
+56a6467, run r16) stays in the table of releases.
 
 The way to 1.1, each in its run record: r18 routed the planned distribution
 to the first ECO round; r19 built the scripted distribution and failed
@@ -41,42 +40,23 @@ heavily loaded macro pins, mended twice in a reused folder, and signed off;
 r23 repeated that build from an empty folder, with the same database at
 every stage.
 
-Open row of `signoff/pending`:
+No row is open in `signoff/pending`, and the file is gone. Its last row,
+`rebuilt_elsewhere`, is closed by a build of release 1.1 on a second machine
+with the recorded tools (section Use).
 
-* `rebuilt_elsewhere`: a build of release 1.0 on a second machine, with tools
-  of the same version labels, routed differently, and its models failed
-  `rebuilt`. On this machine the route repeats under every condition tried
-  (run r17), and r23 repeated r21 and r22 stage by stage. The repeat is
-  claimed only for tools that hash as in the run's `tools.txt`.
+Weaknesses that are known and not closed:
 
-Closed since release 1.0: `port_window_scan`, `weak_drivers` and
-`handoff_readback` (release 1.0's own rows), `spef_names` (the tree's nets
-are named apart from their buffers where they are made) and
-`clock_insertion` (the spread is 0.378 ns in r23, after the three
-distributions that the row named).
-
-Weaknesses that are known and not closed: the first ECO round's fanout
-repair still puts an sg13g2_buf_1 on eight loads on the worst setup path (0.73 ns of slew, `runs/r22.rst`); the trunk
-nets route on Metal2 to Metal5 like every clock net (design review, C5);
-and the scan chains are not stitched again, so 327 of the 589 hold buffers
-end at scan inputs (design review, C8).
-
-After the release, at commit d3a8cf1, the weak-driver check bounds slew as
-well as load. Before, it bounded only the load of a cell of drive 1 or 2
-(0.2 pF), and it passed r21's sg13g2_buf_1 at 2.53 ns, whose load was under
-that bound. It now also fails such a cell when a pin of its net is over
-1.0 ns of slew at the slow corner. On the final database of run r23 it
-passes, and no pin of any net is over 1.0 ns (`runs/r23.rst`, section Later
-checks). It fails on a planted sg13g2_buf_1 that the load bound passes
-(`make weak-drivers-bad`). The own checks of release 1.1 ran at 8e5592c,
-before this change.
+@WEAK@
 
 ### Releases
 
-| Release | Commit | Run | Result | Database |
-|---|---|---|---|---|
-| 1.0 | 56a6467 | r16 | SIGNOFF PASS, also `signoff run --release` (31 passed, `runs/r16/release.txt`); own checks of that commit passed | final DEF e16279c90a8ec2ce, netlist d56e4e317e3f7620 |
-| 1.1 | 8e5592c | r23 | SIGNOFF PASS, also `signoff run --release` (31 passed, `runs/r23/release.txt`); every own check passed | final DEF 94163867a4978894, netlist 3b739a2c7973aa61 |
+| Release | Register map | Commit | Run | Result | Database | `make` target |
+|---|---|---|---|---|---|---|
+| 1.0 | revision 1 | 56a6467 | r16 | SIGNOFF PASS, also `signoff run --release` (31 passed, `runs/r16/release.txt`); own checks of that commit passed | final DEF e16279c90a8ec2ce, netlist d56e4e317e3f7620 | `make gds` at 56a6467 |
+| 1.1 | revision 1 | 8e5592c | r23 | SIGNOFF PASS, also `signoff run --release` (31 passed, `runs/r23/release.txt`); every own check passed | final DEF 94163867a4978894, netlist 3b739a2c7973aa61 | `make gds` (`build/flow/final/`); views `views/1.1/` |
+| 1.2 | revision 2 | @C24@ | r24 | @RES12@ | @DB12@ | `make eco-gds` (`build/eco/final/`); views `views/` |
+
+@TARGETS12@
 
 ### Release 1.1 targets
 
