@@ -414,6 +414,7 @@ done with each:
        (``build/handoff`` and ``build/eco/handoff``). The integration notes
        get a section on release 1.2. The RTL freeze table lists the change.
      - ``rebuilt`` in both configurations; ``make eco-handoff-check``
+       (release 1.2's views not yet written: run r24 left its routing open)
    * - E5
      - There was no testbench patch: the bench expected ID 0x4D42_0001 and
        0x0108 refused, and ``+test=summary`` did not exist.
@@ -439,7 +440,8 @@ done with each:
        database, netlist and views; the change is mapped with the reduced
        views and the spliced netlist goes through the cell-list check.
      - ``make eco-own-checks``; ``scripts/check_cells.py`` in the ECO's
-       netlist and final stages
+       netlist and final stages. In run r24 only the weak-driver check ran,
+       on the best routed database, and failed on 33 gates of the change
    * - E8
      - A hand-drawn patch can differ from the patched RTL where the syntheses
        encode state machines, and the ID must be forced only on the load
@@ -456,7 +458,9 @@ done with each:
        was not known.
      - Minor (risk)
      - Measured on the ECO's extraction by the timing stage, which fails
-       under the +0.266 ns target on a touched path.
+       under the +0.266 ns target on a touched path. Run r24's best routed
+       database: +0.284 ns at window_rdata[2], before the electrical repair
+       that it still needs.
      - ``flow/eco_rev2_timing.tcl``; the ECO configuration's ``slack``
    * - E10
      - The ID had no fields, so software that compares all 32 bits with

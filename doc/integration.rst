@@ -6,9 +6,24 @@ SG13G2 with eight SRAM macros inside it. Chip integration receives the GDS that
 sign-off checked, an abstract LEF, Liberty timing models, the final netlist
 with its parasitics and constraints, the pin order and the cell-list script.
 ``make handoff`` builds all of them from the final database into
-``build/handoff/``, and the abstract, the pin order and the models are kept
-under ``views/``, where sign-off holds them equal to a rebuild. The figures
+``build/handoff/``, and the abstract, the pin order and the models of release
+1.1 are kept under ``views/1.1/``, where sign-off holds them equal to a
+rebuild. The figures
 below are from run r23, the build of release 1.1 that the README names.
+
+Release 1.2
+-----------
+
+Release 1.2 implements revision 2 of the register map: RUN_SUMMARY at
+0x0108 and ID 0x4D42_0002 (Adapazari-MBIST interface, sections Register map
+and Revisions). Software tells the revisions apart by ID bits 15:0. It is an
+ECO on release 1.1's layout and adds no port, pin or register; at the ECO's
+placement, sign-off's ``frozen`` check found the ports, pins, pin order,
+outline and clock tree of release 1.1 unchanged (run r24). Release 1.2 is not
+signed off yet: its routing is open, and its hand-off views and timing
+models have not been written (README, section Status). Until they are, the
+views of ``views/1.1/`` and the figures below, all of release 1.1, are the
+ones to integrate.
 
 Placement
 ---------
@@ -42,7 +57,7 @@ no pins.
        link (66)
 
 The pins of each bus follow the collar order of its cluster (specification,
-section Pin order). ``views/mbist_pins.csv`` is the reference for each pin's
+section Pin order). ``views/1.1/mbist_pins.csv`` is the reference for each pin's
 edge, place along the edge, layer and centre, and is taken from the final
 database by query.
 

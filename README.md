@@ -7,22 +7,49 @@ spare columns, and sends one 64-bit fuse word per memory to the fuse
 controller. It is closed flat in IHP SG13G2 on a reduced, approved cell list,
 with eight SRAM macros, as the level `mbist`.
 
-![Cells by unit, the macros and the clock trunk, release 1.2 (run r24)](runs/r24/units.png)
+![Cells by unit, the macros and the clock trunk, release 1.1 (run r23)](runs/r23/units.png)
 
 Cells are coloured by unit, the macros are grey, and the red lines join the
-clock tree's trunk buffers. The routed layout is `runs/r24/layout.png`, and
-the whole clock tree `runs/r24/tree.png`. Release 1.1's are in `runs/r23/`,
-release 1.0's in `runs/r17/`.
+clock tree's trunk buffers. The routed layout is `runs/r23/layout.png`, and
+the whole clock tree `runs/r23/tree.png`. Release 1.0's are in `runs/r17/`.
+The same picture of the best routed database of release 1.2's ECO so far is
+`runs/r24/units_try6.png`.
 
 ## Status
 
-@STATUS12@
+Release 1.2 (register map revision 2: RUN_SUMMARY at 0x0108, ID
+0x4D42_0002) is in progress and **not signed off**. It is made as an ECO on
+release 1.1's routed database (specification, section Revision 2;
+`flow/eco.mk`). What stands, from run r24 (`runs/r24.rst`):
+
+* The patches of revision 2 (`eco/rtl.patch`, `eco/tb.patch`) apply to a copy
+  of the sources, and on that copy the ECO configuration
+  (`signoff/mbist_eco.toml`) passes `lock`, `design`, `bench` (12 runs,
+  among them the new `+test=summary`), `coverage` and `mutants`.
+* The netlist change (`eco/rev2_change.sv`, 141 cells) is spliced into
+  release 1.1's final database by query, and sign-off's `equiv` proves the
+  result equal to the patched RTL's synthesis, register by register. The
+  ECO's cells are placed in free sites with no cell of release 1.1 moved
+  (`frozen`: cells_moved 0, cells_added 141, cells_removed 0 at placement).
+* Routing of the touched nets with their electrical repair is open: the
+  routing stage ran ten times (`runs/r24.rst`, section Routing). Its best
+  database routed clean before any electrical repair, and sign-off judged it
+  in part: `frozen`, `equiv`, `slack`, `power`, `routing`, `antenna` and the
+  other timing checks passed, and `electrical` failed on 17 pins over the
+  2.507 ns slew limit behind weak gates of the change (worst 3.976 ns); the
+  own weak-driver check fails 33 of them. Every buffering of those nets left
+  detailed routing short of clean in the counter region of test_ctrl.
+* No final database, GDS, hand-off view or whole sign-off run of release 1.2
+  exists yet.
+
+`make signoff` runs both configurations; it passes for release 1.1 and cannot
+pass for release 1.2 until the ECO routes clean.
 
 Release 1.1 (commit 8e5592c, run r23) is signed off, and its layout is
 frozen: a clean clone built from an empty folder gave **SIGNOFF PASS** with
 `make signoff SIGNOFF_ARGS=--record`, every own check passed, and `signoff
 run signoff/mbist.toml --release` passed on the same build (`runs/r23.rst`).
-In run r24, at commit @C24@, its configuration gave SIGNOFF PASS again (30
+In run r24, with the configuration of commit c486f3f (views in `views/1.1/`), it gave SIGNOFF PASS again (30
 passed) and `--release` passed (31 passed), with every figure equal to r23's,
 and every own check passed on its database. RTL freeze stands (specification,
 section RTL freeze), and the outline is fixed: core 3,396.96 x 831.60 um, die
@@ -46,7 +73,31 @@ with the recorded tools (section Use).
 
 Weaknesses that are known and not closed:
 
-@WEAK@
+* Release 1.2 is not signed off (above).
+* Release 1.1 has no spare cells, so the ECO of release 1.2 adds cells in the
+  base layers, and so will any later change unless spare cells are placed
+  first.
+* The netlist change of release 1.2 is drawn as a module of its own and
+  spliced by a script; no tool derived it from the RTL. Sign-off's `equiv`
+  is what shows it equal to the patched RTL. The condition under which it
+  loads the new ID was found by a SAT miter against the patched synthesis,
+  after a first version failed `equiv`.
+* `+test=summary` checks the first read after each reset ends only to within
+  one APB access; it makes drops only through a full log and never with
+  FAILED low; no counter reaches saturation in it; it does not read
+  RUN_SUMMARY across an APB reset during a run; sign-off runs it with one
+  seed (16 other seeds passed by hand). The interval after START in which the
+  counters can still show the previous run (design review, E1) is stated in
+  the interface and not probed by the bench.
+* The first ECO round of release 1.1's flow puts an sg13g2_buf_1 on eight
+  loads on the worst setup path (0.73 ns of slew, `runs/r22.rst`); the trunk
+  nets route on Metal2 to Metal5 like every clock net (design review, C5);
+  and the scan chains are not stitched again, so 327 of the 589 hold buffers
+  end at scan inputs (design review, C8).
+* The weak-driver check bounds slew as well as load since commit d3a8cf1,
+  after release 1.1's own checks ran; on release 1.1's final database it
+  passes, with no pin over 1.0 ns (`runs/r23.rst`, section Later checks),
+  and in run r24 it passed there again.
 
 ### Releases
 
@@ -54,9 +105,26 @@ Weaknesses that are known and not closed:
 |---|---|---|---|---|---|---|
 | 1.0 | revision 1 | 56a6467 | r16 | SIGNOFF PASS, also `signoff run --release` (31 passed, `runs/r16/release.txt`); own checks of that commit passed | final DEF e16279c90a8ec2ce, netlist d56e4e317e3f7620 | `make gds` at 56a6467 |
 | 1.1 | revision 1 | 8e5592c | r23 | SIGNOFF PASS, also `signoff run --release` (31 passed, `runs/r23/release.txt`); every own check passed | final DEF 94163867a4978894, netlist 3b739a2c7973aa61 | `make gds` (`build/flow/final/`); views `views/1.1/` |
-| 1.2 | revision 2 | @C24@ | r24 | @RES12@ | @DB12@ | `make eco-gds` (`build/eco/final/`); views `views/` |
+| 1.2 | revision 2 | - | r24 | not signed off: routing of the ECO open (`runs/r24.rst`) | none yet | `make eco-gds` (`build/eco/final/`); views `views/` |
 
-@TARGETS12@
+### Release 1.2 targets
+
+The ECO's targets are `[[goal]]` entries of `signoff/mbist_eco.toml`
+(specification, section Revision 2). No final database of release 1.2 exists
+yet; the last column is sign-off's partial run on the best routed database of
+run r24 (try 6, before the electrical repair that it still needs,
+`runs/r24.rst`).
+
+| Figure | Target | 1.1 (r23) | r24, try 6 |
+|---|---|---|---|
+| `cells_moved` | 0 | - | 0 |
+| `cells_added` | at most 300 | - | 143, and 4 antenna diodes |
+| `cells_removed`, fillers apart | at most 300 | - | 0 |
+| `nets_rerouted` | at most 600 | - | 558 |
+| Setup slack, func, slow | at least +0.266 ns | +0.296 ns | +0.284 ns |
+| Hold slack, func and shift, fast | at least 0 | +0.013 ns | +0.018 ns |
+| `power_mw`, `clock_power_mw` | at most 58 and 22 mW | 53.13, 16.95 mW | 53.14, 16.96 mW |
+| Slew, sign-off's `electrical` | Liberty's limits | passes | fails: 17 pins over 2.507 ns, worst 3.976 ns |
 
 ### Release 1.1 targets
 

@@ -1,11 +1,12 @@
 # Adapazari-MBIST hand-off views
 
-These are the block's views for chip integration. This folder holds release
-1.2's views (register map revision 2), generated from the ECO's final database
-by `make eco-handoff`, which writes them to `build/eco/handoff/`, and copied
-here by `make eco-views`. Release 1.1's views are in `views/1.1/`, generated
-from release 1.1's final database by `make handoff` (`build/handoff/`) and
-copied there by `make views VIEWS_DIR=views/1.1`. None is edited by hand. The Liberty and LEF files name their generator in their first
+These are the block's views for chip integration. Release 1.1's views are in
+`views/1.1/`, generated from release 1.1's final database by `make handoff`
+(`build/handoff/`) and copied there by `make views VIEWS_DIR=views/1.1`.
+Release 1.2's views (register map revision 2) are to be generated from the
+ECO's final database by `make eco-handoff` (`build/eco/handoff/`) and copied
+into this folder by `make eco-views`; release 1.2 is not finished, so this
+folder holds none yet. None is edited by hand. The Liberty and LEF files name their generator in their first
 line. The pin order is a plain CSV file and carries no comment, and its
 generator is named below.
 
@@ -101,9 +102,8 @@ prefix, comment lines left out) and whose netlist hashes to
 wrote the same files from an empty folder. Release 1.0's views (final DEF
 e16279c90a8ec2ce) are in the history of this folder.
 
-The views of this folder describe release 1.2: the ECO of revision 2 on that
-database (`flow/eco.mk`), as the README's section Releases gives its hashes.
-They were written by run r24.
+The views of this folder are to describe release 1.2: the ECO of revision 2
+on that database (`flow/eco.mk`).
 
 Sign-off's `rebuilt` check holds each set equal to a rebuild: `views/1.1/`
 in `signoff/mbist.toml` and this folder in `signoff/mbist_eco.toml`. `make`
