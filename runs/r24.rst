@@ -131,8 +131,10 @@ found and the change made for the next:
 Measured on the best routed database
 ------------------------------------
 
-Try 6 routed clean, with the placement that the stage now uses, but before
-any electrical repair. Its database (``e4_route.odb``) was taken through
+Try 6 routed clean, before any electrical repair. It ran with the placement
+rule of commit b8cd77e (the one the stage now uses) and the routing stage of
+commit 45508db, whose electrical repair saw no wire on the new nets and added
+only two fanout buffers. Its database (``e4_route.odb``) was taken through
 release 1.1's final stage by hand (``flow/final.tcl`` and the three
 extractions, into a folder of its own), and ``signoff run
 signoff/mbist_eco.toml --only

@@ -34,7 +34,8 @@ release 1.1's routed database (specification, section Revision 2;
 * Routing of the touched nets with their electrical repair is open: the
   routing stage ran ten times (`runs/r24.rst`, section Routing). Its best
   database routed clean before any electrical repair, and sign-off judged it
-  in part: `frozen`, `equiv`, `slack`, `power`, `routing`, `antenna` and the
+  in part (placement of commit b8cd77e, routing stage of commit 45508db):
+  `frozen`, `equiv`, `slack`, `power`, `routing`, `antenna` and the
   other timing checks passed, and `electrical` failed on 17 pins over the
   2.507 ns slew limit behind weak gates of the change (worst 3.976 ns); the
   own weak-driver check fails 33 of them. Every buffering of those nets left
@@ -49,8 +50,8 @@ Release 1.1 (commit 8e5592c, run r23) is signed off, and its layout is
 frozen: a clean clone built from an empty folder gave **SIGNOFF PASS** with
 `make signoff SIGNOFF_ARGS=--record`, every own check passed, and `signoff
 run signoff/mbist.toml --release` passed on the same build (`runs/r23.rst`).
-In run r24, with the configuration of commit c486f3f (views in `views/1.1/`), it gave SIGNOFF PASS again (30
-passed) and `--release` passed (31 passed), with every figure equal to r23's,
+In run r24, with the configuration of commit c486f3f (views in
+`views/1.1/`), it gave SIGNOFF PASS again (30 passed) and `--release` passed (31 passed), with every figure equal to r23's,
 and every own check passed on its database. RTL freeze stands (specification,
 section RTL freeze), and the outline is fixed: core 3,396.96 x 831.60 um, die
 3,417.12 x 854.28 um (specification, section Outline). Release 1.0 (commit
@@ -279,9 +280,19 @@ does not measure:
 | `scripts/port_skew.tcl` | port registers within 300 ps of their clock's mean arrival, per port group and corner, scan chain ends included | final database of r23 with extracted parasitics: passes, worst 212 ps (bus 2, slow); it failed on r17 at the scan chain ends, and `make port-skew-bad` makes it fail on a planted late leaf, as it must |
 | `scripts/clock_report.tcl` | each clock's insertion, mean and spread over its register and macro clock pins, slow and fast; fails over 2.2 ns or 0.40 ns of `test_clk` at the slow corner | final database of r23: passes, 1.308 to 1.687 ns, spread 0.378 ns; it failed on r19's spread (0.588 ns) and on both figures of r17 |
 | `scripts/weak_drivers.tcl` | no cell of drive 1 or 2 on a net of over 0.2 pF, or on a net with a pin over 1.0 ns of slew, at the slow corner | final database of r23: passes at d3a8cf1, no pin over 1.0 ns; r16's had 40 drivers over the load bound and failed. Before d3a8cf1 it bounded load only and passed r21's sg13g2_buf_1 at 2.53 ns; at d3a8cf1 it fails a planted sg13g2_buf_1 under the load bound (`tests/weak_drivers/slow_buffer.tcl`, `make weak-drivers-bad`) |
+| `flow/eco_start_check.sh` | the ECO of release 1.2 starts from release 1.1's final database: the build's hashes of its DEF and netlist equal `eco/release_1.1.txt` | r24: passes on release 1.1's build before every netlist stage of the ECO; `make eco-start-check-bad` fails it on a changed DEF hash, as it must |
 | `scripts/readback_views.py` (`make handoff-check`) | each port group of the timing models and their clock tree arcs within 30 ps of flat timing of the final database; the arcs are compared with flat latency without the port's driving cell, as the models measure it | views of r23: passes, groups within 14.6 ps, arcs within 7.9 ps; it failed on r16's views (53 ps); `make handoff-check-bad` makes it fail on a model with an arc 0.1 ns late, as it must |
 | `open_nets` in `flow/back_setup.tcl` | after every detailed route, no net whose wire leaves a pin apart; such a net is routed again, and the stage fails if it stays open | every routing stage; it found the two open trunk nets of r18's first ECO round, four and three in r19's ECO rounds and seven in r21's first ECO round, which were routed again |
 | `scripts/fit_wire_rc.py` | per-layer wire resistance and capacitance fitted to an extraction | r12's routed database; its figures are in `flow/wire_rc.tcl` |
+
+In run r24, `make own-checks` passed again on release 1.1's database
+(`runs/r24/own_checks_1.1.txt`). Of release 1.2's own checks
+(`make eco-own-checks`), three ran: the start check passed on release 1.1's
+build and `make eco-start-check-bad` failed it on a changed DEF hash, as it
+must (`runs/r24/eco_start_check.txt`); the weak-driver check ran on the
+ECO's best routed database and failed on 33 gates of the change
+(`runs/r24/eco_try6_weak_drivers.txt`). The others need the ECO's final
+database and have not run.
 
 The IR-drop figure of sign-off feeds each rail over its 136 pin shapes on
 TopMetal1, where the SoC's grid joins the block; no own drop analysis stands
