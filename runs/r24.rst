@@ -205,12 +205,13 @@ or a long run (``drc``, ``lvs``, ``rebuilt``, ``rtl``, ``gatesim``, ``ir``,
 Not done, for the next run
 --------------------------
 
-* Mend the weak gates without buffers: every buffering of this run (70 on
-  extraction, 73 on placement estimates) left detailed routing short of
-  clean in the counter region of test_ctrl. Sizing the change's drivers up
-  within their free runs, and placing each level of a summary tree at the
-  counters that it reads, keeps the long nets on strong drivers and the new
-  pins out of that region.
+* Mend the weak gates without buffers in the counter region: every
+  buffering of this run (70 on extraction, 73 on placement estimates) left
+  detailed routing short of clean in the counter region of test_ctrl. The
+  seven worst drivers are sg13g2_nand3_1, which the approved list has at
+  drive 1 only, so sizing alone cannot mend them: the change is to be mapped
+  so that a net that leaves its region has a driver of drive 2 or more, and
+  each level of a summary tree placed at the counters that it reads.
 * Then the timing stage, the final stage, the GDS, the hand-off views of
   release 1.2, ``make signoff`` with both configurations, ``--release`` on
   both, and the ECO's own checks.
