@@ -1311,13 +1311,16 @@ is:
   ``build/eco/src``. The patched RTL is synthesized as release 1.1's was,
   with the same settings and cell list.
 * The netlist change is a small module of its own (``eco/rev2_change.sv``),
-  synthesized with the approved cells and spliced into release 1.1's final
-  database by a script that finds each net by the register or port it
-  belongs to (``flow/eco_rev2_netlist.tcl``). Sign-off's equivalence check
-  compares the result with the patched RTL's synthesis, register by
-  register.
-* The new cells go into free sites near the pins that they connect, in place
-  of filler cells; no cell of release 1.1 moves. Only the touched nets are
+  mapped by hand to approved cells so that each net that crosses the block
+  has a driver of drive 4, and proved equal to its behaviour
+  (``eco/rev2_change_ref.sv``) by a SAT miter before it is used. It is
+  spliced into release 1.1's final database by a script that finds each net
+  by the register or port it belongs to (``flow/eco_rev2_netlist.tcl``).
+  Sign-off's equivalence check compares the result with the patched RTL's
+  synthesis, register by register.
+* The new cells go into free sites, in place of filler cells: a cell that
+  drives a register's D pin at that register, every other cell at the mean
+  of the drivers of its inputs; no cell of release 1.1 moves. Only the touched nets are
   repaired and routed again, globally and then in detail. Setup and hold of
   the paths through them are judged on extraction and repaired with delay
   cells where hold misses.

@@ -42,7 +42,7 @@ eco-netlist: eco-synth final
 	  && ECO_START=$(FINAL)/final.odb ECO_CHANGE=$(ECO_BUILD)/rev2_change.json FLOW_BUILD=$(ECO_BUILD) \
 	  $(OPENROAD) flow/eco_rev2_netlist.tcl \
 	  && python3 scripts/check_cells.py $(ECO_BUILD)/e2_netlist.v $(KIT_DIR)/approved_cells.txt" \
-	  scripts/check_cells.py eco/rev2_change.sv flow/eco_rev2_change.sh flow/eco_rev2_netlist.tcl flow/setup.tcl $(FINAL)/final.odb
+	  scripts/check_cells.py eco/rev2_change.sv eco/rev2_change_ref.sv flow/eco_rev2_change.sh flow/eco_rev2_netlist.tcl flow/setup.tcl $(FINAL)/final.odb
 
 .PHONY: eco-place
 
@@ -113,7 +113,7 @@ eco-views: eco-handoff
 
 # the own checks on the ECO's final database, netlist and views, each run even
 # when another fails
-ECO_OWN_CHECKS = eco-start-check-bad eco-scan-shift eco-port-skew eco-port-skew-bad eco-clock-report \
+ECO_OWN_CHECKS = eco-start-check-bad eco-change-proof-bad eco-scan-shift eco-port-skew eco-port-skew-bad eco-clock-report \
   eco-weak-drivers eco-weak-drivers-bad eco-final-cells eco-final-floorplan eco-xcheck eco-xcheck-netlist \
   eco-handoff-check eco-handoff-check-bad
 .PHONY: $(ECO_OWN_CHECKS)
@@ -135,6 +135,17 @@ eco-start-check-bad:
 	@grep -q '^ECO START FAIL: final/final.odb' $(ECO_BUILD)/checks/moved_start.log \
 	  || { echo "the start check did not name the database"; exit 1; }
 	@echo "the start check failed on a start that is not release 1.1's, as it must"
+
+# the proof of the mapped change must fail against a reference that reads
+# RUN_SUMMARY at offset 3 of the window in place of offset 2
+eco-change-proof-bad: kit
+	@mkdir -p $(ECO_BUILD)/checks
+	@sed "s/request_addr == 4'd2/request_addr == 4'd3/" eco/rev2_change_ref.sv >$(ECO_BUILD)/checks/rev2_change_ref_bad.sv
+	@! cmp -s eco/rev2_change_ref.sv $(ECO_BUILD)/checks/rev2_change_ref_bad.sv || { echo "the bad reference equals the reference"; exit 1; }
+	@! ECO_CHANGE_REF=$(ECO_BUILD)/checks/rev2_change_ref_bad.sv sh flow/eco_rev2_change.sh $(ECO_BUILD)/checks/rev2_change_bad 	  >$(ECO_BUILD)/checks/rev2_change_bad.out 2>&1 || { echo "the change's proof passed against a wrong reference"; exit 1; }
+	@grep -q "SAT proof finished - model found: FAIL" $(ECO_BUILD)/checks/rev2_change_bad.proof.log \
+	  || { echo "the change's proof failed without a counterexample ($(ECO_BUILD)/checks/rev2_change_bad.proof.log)"; exit 1; }
+	@echo "the change's proof failed against a wrong reference, with a counterexample, as it must"
 
 eco-scan-shift:
 	sh scripts/scan_shift.sh $(ECO_FINAL)/final.v

@@ -22,3 +22,30 @@ foreach inst $change {
 }
 close $stream
 write_db $build/e3_place.odb
+
+# for the record, the slew at the loads of each net that a cell of the change
+# drives, at the slow corner on parasitics estimated from placement (the
+# routing stage repairs on such estimates, and the timing stage judges on
+# extraction)
+read_constraints
+estimate_parasitics -placement
+set rows {}
+foreach inst $change {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} { continue }
+    set net [$iterm getNet]
+    set worst 0.0
+    foreach load [$net getITerms] {
+      if {![$load isInputSignal]} { continue }
+      set slew [get_property [get_pins "[[$load getInst] getName]/[[$load getMTerm] getName]"] slew_max]
+      if {$slew > $worst} { set worst $slew }
+    }
+    lappend rows [list [$inst getName] [[$inst getMaster] getName] [$net getName] $worst]
+  }
+}
+set stream [open $reports/e3_place_slew.txt w]
+puts $stream "slew at the loads of the change's nets, slow corner, placement estimates, worst first (ns)"
+foreach row [lsort -real -decreasing -index 3 $rows] {
+  puts $stream [format "%-14s %-16s %-32s %.3f" {*}$row]
+}
+close $stream

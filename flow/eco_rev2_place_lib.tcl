@@ -53,14 +53,15 @@ foreach y [lsort -integer [array names orient_at]] {
 puts "eco_rev2_place: [llength $runs] runs of free sites"
 
 # a cell's target: the pin of a start register that it drives, if any, else
-# the mean of the placed pins on its nets, other new cells counted at their
-# targets. The first try took the mean for every cell, which drew the last
-# gate of each summary bit 1 mm away from its register towards the far buses
-# (0.24 pF and 1.5 ns of slew at the D pin, setup +0.001 ns); the second took
-# the mean of the loads alone, which packed every gate of the summary beside
-# test_ctrl's counter multiplexer, and detailed routing stalled there at
-# about 2,150 violations.
-array set ::loads_only {}
+# the mean of the drivers of its inputs, new cells counted at their targets,
+# so that each gate sits beside what it reads and the change's long nets are
+# the outputs of its strong drivers (eco/rev2_change.sv). Earlier rules: the
+# mean of all pins on the cell's nets drew the last gate of each summary bit
+# 1 mm away from its register (0.24 pF and 1.5 ns of slew at the D pin, setup
+# +0.001 ns) and left the inner gates of the summary between the counters and
+# test_ctrl, with long nets behind drive-1 gates (run r24, try 6); the mean of
+# the loads alone packed every gate of the summary beside test_ctrl's counter
+# multiplexer, and detailed routing stalled there at about 2,150 violations.
 proc pin_mean {inst targets} {
   foreach iterm [$inst getITerms] {
     if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} { continue }
@@ -73,20 +74,16 @@ proc pin_mean {inst targets} {
       }
     }
   }
-  set ::loads_only([$inst getName]) 0
-  set mean [pin_mean_of $inst $targets]
-  if {$mean eq {}} { fail "[$inst getName] connects no placed pin" }
-  return $mean
+  return [fanin_mean $inst $targets]
 }
-proc pin_mean_of {inst targets} {
+proc fanin_mean {inst targets} {
   set sx 0.0; set sy 0.0; set n 0
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} { continue }
-    if {$::loads_only([$inst getName]) && ![$iterm isOutputSignal]} { continue }
+    if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] in {POWER GROUND}} { continue }
     foreach other [$net getITerms] {
+      if {![$other isOutputSignal]} { continue }
       set cell [$other getInst]
-      if {$cell eq $inst} { continue }
       set name [$cell getName]
       if {[dict exists $targets $name]} {
         lassign [dict get $targets $name] x y
@@ -122,9 +119,13 @@ proc place_new {insts {given {}}} {
       if {[dict exists $given [$inst getName]]} {
         dict set targets [$inst getName] [dict get $given [$inst getName]]
       } elseif {![$inst isPlaced] || $round > 0} {
-        dict set targets [$inst getName] [pin_mean $inst $targets]
+        set target [pin_mean $inst $targets]
+        if {$target ne {}} { dict set targets [$inst getName] $target }
       }
     }
+  }
+  foreach inst $insts {
+    if {![dict exists $targets [$inst getName]]} { fail "[$inst getName] reads no placed pin" }
   }
   set placed 0
   set removed 0
@@ -189,6 +190,41 @@ proc place_new {insts {given {}}} {
     $placed $removed [ord::dbu_to_microns [expr {int($worst)}]]]
 }
 
+
+# places cells that the resizer or a delay insertion put down (repair
+# buffers, hold delay cells) in the run of free sites nearest where they were
+# put, which is on the net that they split or at the pin that they serve
+proc place_where_put {insts} {
+  set given [dict create]
+  foreach inst $insts {
+    lassign [$inst getLocation] x y
+    dict set given [$inst getName] [list $x $y]
+  }
+  place_new $insts $given
+}
+
+# the masters of the cells that are not of the start, before a repair
+proc new_cell_masters {} {
+  set masters [dict create]
+  foreach inst [$::block getInsts] {
+    if {![dict exists $::start_cells [$inst getName]] && ![string match sg13g2_fill_* [[$inst getMaster] getName]]} {
+      dict set masters [$inst getName] [[$inst getMaster] getName]
+    }
+  }
+  return $masters
+}
+# a new cell that a repair resized no longer fits its sites, so it is placed
+# again, beside where it was; returns the cells placed again
+proc place_resized {masters_before} {
+  set resized {}
+  dict for {name master} $masters_before {
+    set inst [$::block findInst $name]
+    if {$inst ne "NULL" && [[$inst getMaster] getName] ne $master} { lappend resized $inst }
+  }
+  puts "eco_rev2: [llength $resized] new cells resized: [lmap inst $resized {list [$inst getName] [[$inst getMaster] getName]}]"
+  if {[llength $resized]} { place_where_put $resized }
+  return $resized
+}
 
 # fails unless every cell of the start is where it was, with its master and
 # orientation, or is a filler that a new cell took the place of

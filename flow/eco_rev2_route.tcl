@@ -60,6 +60,7 @@ report_stage e4_route_before
 # RSZ-0074 on a touched net); their timing is judged and repaired on
 # extracted parasitics in the next stage
 estimate_parasitics -placement
+set masters_before [new_cell_masters]
 repair_design
 foreach inst [$block getInsts] { $inst setDoNotTouch 0 }
 foreach net [$block getNets] { $net setDoNotTouch 0 }
@@ -71,7 +72,8 @@ foreach inst [$block getInsts] {
   if {![dict exists $start_cells $name] && ![string match eco_rev2_* $name]} { lappend repair_cells $inst }
 }
 puts "eco_rev2_route: the repair added [llength $repair_cells] cells: [lmap inst $repair_cells {$inst getName}]"
-if {[llength $repair_cells]} { place_new $repair_cells }
+if {[llength $repair_cells]} { place_where_put $repair_cells }
+set resized [place_resized $masters_before]
 foreach inst $repair_cells {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
@@ -162,6 +164,7 @@ set stream [open $reports/e4_route.txt w]
 puts $stream "touched nets [dict size $touched]"
 puts $stream "wires removed and routed again $rewired"
 puts $stream "cells added by the repair [llength $repair_cells]: [lmap inst $repair_cells {list [$inst getName] [[$inst getMaster] getName]}]"
+puts $stream "cells of the change resized by the repair [llength $resized]: [lmap inst $resized {list [$inst getName] [[$inst getMaster] getName]}]"
 puts $stream "fillers of the start removed $gone"
 close $stream
 

@@ -81,10 +81,39 @@ if {$worst_setup < $setup_target} {
   puts "eco_rev2_timing: FAIL, setup slack $worst_setup ns on a touched path, under the target of $setup_target ns"
   exit 1
 }
-# the electrical repair of the touched nets on their extraction, with every
-# other net and every cell of the start held by dont_touch as in the routing
-# stage; the global routes come first, so that new cells are routed
-# incrementally
+# slew, capacitance and fanout of the touched nets on their extraction; every
+# line that the timer reports as violated must name a pin, and the pins on
+# touched nets are the stage's electrical misses
+set is_touched [dict create]
+foreach name $touched { dict set is_touched $name 1 }
+set drv_report $reports/e5_timing_round${round}_drv.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $drv_report
+set electrical {}
+set stream [open $drv_report]
+foreach line [split [read $stream] \n] {
+  if {![string match *VIOLATED* $line]} { continue }
+  if {![regexp {^\s*(\S+)\s} $line -> pin_name]} { fail "unparsed line of $drv_report: $line" }
+  set pin [get_pins -quiet $pin_name]
+  if {[llength $pin] != 1} { fail "no single pin $pin_name, from $drv_report" }
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  if {$net ne "NULL" && [dict exists $is_touched [$net getName]]} { lappend electrical $pin_name }
+}
+close $stream
+puts "eco_rev2_timing: [llength $electrical] pins of touched nets over a slew, capacitance or fanout limit on extraction: $electrical"
+if {![llength $misses] && ![llength $electrical]} {
+  puts "eco_rev2_timing: no hold miss and no electrical miss; the database is final"
+  write_db $build/e5_timing.odb
+  exit 0
+}
+
+# the electrical repair of the touched nets, with every other net and every
+# cell of the start held by dont_touch as in the routing stage; the global
+# routes come first, so that new cells are routed incrementally. It runs only
+# when the extraction shows a miss on a touched net, so that a clean routed
+# database is not routed again; the resizer warns here that it has no
+# estimated parasitics (EST-0027), and in the first try of run r25 it mended
+# the one miss, an sg13g2_inv_4 net at 0.90 ns of slew, with an sg13g2_buf_1
+# in the middle of the net.
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
@@ -94,14 +123,13 @@ global_route -congestion_iterations 30
 global_route -start_incremental
 set before [dict create]
 foreach inst [$block getInsts] { dict set before [$inst getName] 1 }
-set is_touched [dict create]
-foreach name $touched { dict set is_touched $name 1 }
 foreach inst [$block getInsts] {
   if {[dict exists $start_cells [$inst getName]]} { $inst setDoNotTouch 1 }
 }
 foreach net [$block getNets] {
   if {![dict exists $is_touched [$net getName]] && [$net getSigType] ni {POWER GROUND}} { $net setDoNotTouch 1 }
 }
+set masters_before [new_cell_masters]
 repair_design
 foreach inst [$block getInsts] { $inst setDoNotTouch 0 }
 foreach net [$block getNets] { $net setDoNotTouch 0 }
@@ -114,7 +142,11 @@ foreach inst $added {
   }
 }
 
-if {![llength $misses] && ![llength $added]} {
+set resized_count 0
+dict for {name master} $masters_before {
+  if {[[[$block findInst $name] getMaster] getName] ne $master} { incr resized_count }
+}
+if {![llength $misses] && ![llength $added] && !$resized_count} {
   puts "eco_rev2_timing: no hold miss and no electrical repair; the database is final"
   write_db $build/e5_timing.odb
   exit 0
@@ -138,7 +170,13 @@ foreach miss $misses {
   lappend touched $old_net ${name}_net
   puts "eco_rev2_timing: $name before [lindex $miss 0], hold [format %.3f [lindex $miss 1]] ns"
 }
-place_new $added
+place_where_put $added
+foreach inst [place_resized $masters_before] {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { lappend touched [$net getName] }
+  }
+}
 foreach name [lsort -unique $touched] {
   set net [$block findNet $name]
   if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
