@@ -413,8 +413,8 @@ done with each:
        ``views/``; each configuration's ``[[rebuilt]]`` names its own pair
        (``build/handoff`` and ``build/eco/handoff``). The integration notes
        get a section on release 1.2. The RTL freeze table lists the change.
-     - ``rebuilt`` in both configurations; ``make eco-handoff-check``
-       (release 1.2's views not yet written: run r24 left its routing open)
+     - ``rebuilt`` in both configurations (release 1.2's: 12 of 12 in run
+       r25); ``make eco-handoff-check`` (passes in run r25)
    * - E5
      - There was no testbench patch: the bench expected ID 0x4D42_0001 and
        0x0108 refused, and ``+test=summary`` did not exist.

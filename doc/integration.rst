@@ -17,13 +17,36 @@ Release 1.2
 Release 1.2 implements revision 2 of the register map: RUN_SUMMARY at
 0x0108 and ID 0x4D42_0002 (Adapazari-MBIST interface, sections Register map
 and Revisions). Software tells the revisions apart by ID bits 15:0. It is an
-ECO on release 1.1's layout and adds no port, pin or register; at the ECO's
-placement, sign-off's ``frozen`` check found the ports, pins, pin order,
-outline and clock tree of release 1.1 unchanged (run r24). Release 1.2 is not
-signed off yet: its routing is open, and its hand-off views and timing
-models have not been written (README, section Status). Until they are, the
-views of ``views/1.1/`` and the figures below, all of release 1.1, are the
-ones to integrate.
+ECO on release 1.1's layout and adds no port, pin or register; sign-off's
+``frozen`` check found the ports, pins, pin order, outline and clock tree of
+release 1.1 unchanged in its final database, and it is signed off (run r25,
+README, section Status). Its views are in ``views/``, release 1.1's stay in
+``views/1.1/``.
+
+What changes for integration, from release 1.1 to 1.2, read from the two
+releases' views (run r25):
+
+* The abstract (``mbist.lef``) and the pin order (``mbist_pins.csv``) are
+  equal, file for file.
+* The decode of apb_paddr[3] now depends on every bit of the word, so the
+  timing models ask more setup of ``apb_paddr[13:2]`` against
+  ``apb_pclk``: up to 1.73 ns more at the slow corner (apb_paddr[4], the
+  largest entry of its table from 4.24 to 5.56 ns) and up to 0.72 ns more in
+  the fast corner's early model. ``apb_psel`` asks up to 0.14 ns more at the
+  slow corner; every other arc moves by less than 0.09 ns. With the APB
+  inputs at half the APB period, as the block's constraints give them,
+  sign-off's slack passes.
+* The read-back of release 1.2's views agrees with flat timing within
+  14.6 ps on every group and within 7.9 ps on the clock insertion arcs, as
+  release 1.1's did.
+* Power (53.13 mW, clock 16.95 mW), IR drop (0.098%), clock insertion
+  (``test_clk`` 1.308 to 1.687 ns at the slow corner) and the own port-skew
+  figure (212 ps) read as release 1.1's; the ``test_clk`` spread reads
+  0.379 ns against 0.378 ns, and sign-off's ``port_skew_ns`` 0.205 ns
+  against 0.206 ns.
+
+The figures below are release 1.1's; where release 1.2's differ, the README's
+table of release 1.2 targets and ``runs/r25.rst`` give them.
 
 Placement
 ---------
@@ -216,6 +239,14 @@ scan ports are constrained in both modes with half the period as external
 delay, and ``make scan-shift`` shifts a pattern through every chain of the
 final netlist.
 
+In functional use ``scan_out`` carries the last flop of each chain; it is not
+held low once the chains are stitched. Chain 4 ends on a register without
+reset (``u_log.write_addr[8]``), so in a four-state gate-level simulation
+``scan_out[4]`` stays unknown after reset in both releases, and the block's
+own four-state check on the final netlist fails on it (README, Status). The
+SoC should not sample ``scan_out`` outside a scan sequence, and should mask
+it in its own X checks.
+
 Cell list
 ---------
 
@@ -268,4 +299,6 @@ only the earliest and latest register.
 Open items
 ----------
 
+* ``scan_out[4]`` is unknown after reset in four-state gate-level
+  simulation in functional use (section Scan).
 * The fast-corner SRAM figures rest on the kit's -55 C views.
