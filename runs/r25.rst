@@ -91,6 +91,14 @@ Tries
 The stage hashes of the ECO are in ``runs/r25/hashes.txt`` (final DEF
 3b156d0f6de57fb3, netlist 398bf5d34ac4fe8e).
 
+The ECO was built a second time from committed files: the clone of run r24
+that had built release 1.1 from an empty folder (its own build folder) was
+moved to commit 73bd8c2 by a fast-forward, found every stage of release 1.1
+up to date, and ``make eco-handoff`` built the ECO there at 8 threads, from
+``e1_synth`` on. Every ECO stage, ``e1_synth`` to ``e7_gds``, gave the hashes
+of ``runs/r25/hashes.txt``, and the hand-off views it built equal the
+committed ``views/`` file for file.
+
 Sign-off
 --------
 
@@ -106,6 +114,11 @@ release 1.1 unchanged), ``equiv`` against the patched RTL's synthesis,
 unchanged. ``signoff run signoff/mbist_eco.toml --release -j 6`` then gave
 **SIGNOFF PASS** on the same build (32 passed, ``record`` 18 of 18;
 ``runs/r25/release.txt``).
+
+Release 1.1's configuration ran too, on the same build:
+``signoff run signoff/mbist.toml --release -j 3`` gave **SIGNOFF PASS** (31
+passed, ``rebuilt`` 12 of 12 against ``views/1.1/``, ``record`` 18 of 18;
+``runs/r25/release_1.1.txt``).
 
 Figures against the ECO's targets and release 1.1:
 
