@@ -324,7 +324,11 @@ Scan and test
      - Scan chain inputs. Chain 0 holds the ``apb_clk`` flops.
    * - ``scan_out[7:0]``
      - out
-     - Scan chain outputs. Driven low until the chains are stitched.
+     - Scan chain outputs. Driven low until the chains are stitched; then
+       each carries the last register of its chain in every mode. In
+       revision 2 every chain ends on a register with a reset, so
+       ``scan_out`` is known after the reset of its domain; in revision 1
+       ``scan_out[4]`` is not (integration notes, section Scan).
    * - ``scan_en``
      - in
      - Scan shift enable. Also enables every clock gate.

@@ -1318,6 +1318,13 @@ is:
   by the register or port it belongs to (``flow/eco_rev2_netlist.tcl``).
   Sign-off's equivalence check compares the result with the patched RTL's
   synthesis, register by register.
+* Every scan chain ends on a register with a reset, so that each
+  ``scan_out`` is known after the reset of its domain. Release 1.1's chain 4
+  ends on ``u_log.write_addr[8]``, which has no reset, and ``scan_out[4]``
+  is unknown after reset in a four-state simulation of its netlist. The
+  same script swaps that register with the one before it in the chain,
+  ``u_log.read_ptr[3]``, which has a reset and is no synchronizer stage:
+  three nets change pins, and no cell is added.
 * The new cells go into free sites, in place of filler cells: a cell that
   drives a register's D pin at that register, every other cell at the mean
   of the drivers of its inputs; no cell of release 1.1 moves. Only the touched nets are

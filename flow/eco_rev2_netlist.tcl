@@ -2,8 +2,10 @@
 # release 1.1's final database. The change is eco/rev2_change.sv, synthesized
 # on its own with the approved cells (build/eco/rev2_change.json); its ports
 # are connected here to the nets of the registers and ports that the module's
-# comments name, each found by query. No cell of the start is moved, resized or
-# removed; the new cells are left unplaced for the next stage.
+# comments name, each found by query. A chain that ends on a register without
+# reset is made to end on one with a reset (section below). No cell of the
+# start is moved, resized or removed; the new cells are left unplaced for the
+# next stage.
 package require json
 source [file dirname [info script]]/setup.tcl
 set start $::env(ECO_START)
@@ -173,6 +175,81 @@ dict set port_nets decode_paddr3_n [list [dict get $decode_nets 0]]
 set decode_paddr3 [dict get $decode_nets 1]
 dict set port_nets decode_paddr3 [list $decode_paddr3]
 
+# --- the scan chain ends ---
+# Revision 2 ends every chain on a register with a reset, so that each
+# scan_out is known after the reset of its domain. Release 1.1's stitch
+# requires only that a chain not end on a synchronizer's first stage, and one
+# of its chains ends on a register without reset (its RESET_B on a tie cell).
+# Such a chain's last register changes place with the one before it, which
+# must have a reset and take its D input from logic, not straight from a flop
+# (so it is no synchronizer stage); each scan data pin on either side must be
+# on the Q net of the register before it, with no cell between. Three nets
+# change pins: those of the two registers' Q and of the one before them.
+proc has_reset {flop} {
+  set net [[$flop findITerm RESET_B] getNet]
+  if {$net eq "NULL"} { fail "[$flop getName] has no net on RESET_B" }
+  set source [driver $net]
+  return [expr {$source eq "NULL" || ![string match sg13g2_tie* [[$source getMaster] getName]]}]
+}
+proc from_logic {flop} {
+  set net [[$flop findITerm D] getNet]
+  while {1} {
+    set source [driver $net]
+    if {$source eq "NULL"} { return 0 }
+    set master [[$source getMaster] getName]
+    if {[string match sg13g2_buf_* $master]} {
+      set net [[lindex [input_iterms $source] 0] getNet]
+      continue
+    }
+    return [expr {![string match sg13g2_sdfrbpq_* $master] && ![string match sg13g2_tie* $master]}]
+  }
+}
+proc scan_flop {net what} {
+  set source [driver $net]
+  if {$source eq "NULL" || ![string match sg13g2_sdfrbpq_* [[$source getMaster] getName]]} {
+    fail "$what is not driven by a scan register"
+  }
+  return $source
+}
+set chain_swaps {}
+for {set index 0} {$index < 8} {incr index} {
+  set port "scan_out\[$index\]"
+  set bterm [$block findBTerm $port]
+  if {$bterm eq "NULL"} { fail "no port $port" }
+  set buffer [driver [$bterm getNet]]
+  if {$buffer eq "NULL" || ![string match sg13g2_buf_* [[$buffer getMaster] getName]]} { fail "$port is not driven by a buffer" }
+  # back from the port's buffer through buffers to the last register; out_load
+  # is the pin on that register's Q net that leads to the port
+  set out_load [$buffer findITerm A]
+  set last_q [$out_load getNet]
+  while {[driver $last_q] ne "NULL" && [string match sg13g2_buf_* [[[driver $last_q] getMaster] getName]]} {
+    set out_load [[driver $last_q] findITerm A]
+    set last_q [$out_load getNet]
+  }
+  set last [scan_flop $last_q "the path from $port"]
+  if {[has_reset $last]} { continue }
+  set last_sd [$last findITerm SCD]
+  set before_q [$last_sd getNet]
+  set before [scan_flop $before_q "SCD of [$last getName]"]
+  if {![has_reset $before] || ![from_logic $before]} {
+    fail "chain $index ends on [$last getName], which has no reset, and [$before getName] before it may not end the chain"
+  }
+  set before_sd [$before findITerm SCD]
+  set earlier_q [$before_sd getNet]
+  # the last register takes the chain from the earlier one, the one before it
+  # from the last, and the port's buffer from the one before
+  $last_sd disconnect
+  $last_sd connect $earlier_q
+  $before_sd disconnect
+  $before_sd connect $last_q
+  $out_load disconnect
+  $out_load connect $before_q
+  lappend lost_pins [$earlier_q getName] [$before_q getName] [$last_q getName]
+  lappend chain_swaps "chain $index ([$last getName] without reset, now before [$before getName])"
+  puts "eco_rev2_netlist: chain $index ended on [$last getName], without reset; it now ends on [$before getName]"
+}
+if {![llength $chain_swaps]} { puts "eco_rev2_netlist: every chain ends on a register with a reset" }
+
 # --- the change's cells ---
 set module [dict get [json::json2dict [read [open $change_json]]] modules mbist_rev2_change]
 set bit_nets [dict create]
@@ -217,13 +294,14 @@ foreach name $new_nets {
   set loads [llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? 1 : [continue]}}]]
   if {$drivers != 1 || $loads < 1} { fail "net $name has $drivers drivers and $loads loads" }
 }
-puts "eco_rev2_netlist: [llength $added] cells added, [llength $new_nets] nets added, 14 next-state pins spliced, [llength $moved] decode loads moved"
+puts "eco_rev2_netlist: [llength $added] cells added, [llength $new_nets] nets added, 14 next-state pins spliced, [llength $moved] decode loads moved, [llength $chain_swaps] chain ends changed"
 
 set stream [open $build/reports/e2_netlist.txt w]
 puts $stream "cells added [llength $added]"
 puts $stream "nets added [llength $new_nets]"
 puts $stream "decode loads moved from apb_paddr\[3\]: $moved"
 puts $stream "apb_paddr\[3\] kept for window_addr\[1\]: $kept"
+puts $stream "chain ends changed [llength $chain_swaps]: [join $chain_swaps {; }]"
 close $stream
 # nets that lost a pin and connect no cell of the change: the later stages
 # route them again too

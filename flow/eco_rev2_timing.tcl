@@ -53,11 +53,19 @@ if {![llength $drivers]} { fail "no driver of a touched net found" }
 set endpoints [lsort -unique [lmap pin [get_fanout -from $drivers -endpoints_only -flat] {get_full_name $pin}]]
 puts "eco_rev2_timing: round $round, [llength $endpoints] endpoints behind [llength $touched] touched nets"
 
+# an endpoint is a register or macro pin, or an output port (the port of a
+# scan chain whose last register changed)
+proc endpoint {name} {
+  set pin [get_pins -quiet $name]
+  if {[llength $pin] != 1} { set pin [get_ports -quiet $name] }
+  if {[llength $pin] != 1} { fail "endpoint $name is neither one pin nor one port" }
+  return $pin
+}
 set worst_setup 1e9
 set worst_hold 1e9
 set misses {}
 foreach name $endpoints {
-  set pin [get_pins $name]
+  set pin [endpoint $name]
   set setup [get_property $pin slack_max]
   set hold [get_property $pin slack_min]
   if {$setup ne "INF" && $setup < $worst_setup} { set worst_setup $setup; set worst_setup_pin $name }
@@ -71,9 +79,9 @@ set stream [open $reports/e5_timing_round$round.txt w]
 puts $stream $summary
 foreach miss $misses { puts $stream "hold [lindex $miss 0] [format %.3f [lindex $miss 1]]" }
 close $stream
-report_checks -path_delay max -to [get_pins $worst_setup_pin] -fields {slew capacitance fanout} -digits 3 \
+report_checks -path_delay max -to [endpoint $worst_setup_pin] -fields {slew capacitance fanout} -digits 3 \
   > $reports/e5_timing_round${round}_setup.rpt
-report_checks -path_delay min -to [get_pins $worst_hold_pin] -fields {slew capacitance fanout} -digits 3 \
+report_checks -path_delay min -to [endpoint $worst_hold_pin] -fields {slew capacitance fanout} -digits 3 \
   > $reports/e5_timing_round${round}_hold.rpt
 report_stage e5_timing_round$round
 
@@ -159,7 +167,8 @@ if {$round >= 3} {
 # a delay cell at each pin that misses hold
 set index 0
 foreach miss $misses {
-  set pin [get_pins [lindex $miss 0]]
+  set pin [get_pins -quiet [lindex $miss 0]]
+  if {[llength $pin] != 1} { fail "hold miss at [lindex $miss 0], which is no cell pin for a delay cell" }
   set iterm [sta::sta_to_db_pin $pin]
   set old_net [[$iterm getNet] getName]
   lassign [$iterm getAvgXY] found x y
