@@ -441,7 +441,10 @@ done with each:
        views and the spliced netlist goes through the cell-list check.
      - ``make eco-own-checks``; ``scripts/check_cells.py`` in the ECO's
        netlist and final stages. In run r24 only the weak-driver check ran,
-       on the best routed database, and failed on 33 gates of the change
+       on the best routed database, and failed on 33 gates of the change.
+       In run r25 every own check passed but the four-state check on the
+       ECO's netlist, which failed on scan_out[4]; in run r26, with every
+       chain ending on a register with a reset, every own check passed
    * - E8
      - A hand-drawn patch can differ from the patched RTL where the syntheses
        encode state machines, and the ID must be forced only on the load

@@ -19,23 +19,28 @@ Release 1.2 implements revision 2 of the register map: RUN_SUMMARY at
 and Revisions). Software tells the revisions apart by ID bits 15:0. It is an
 ECO on release 1.1's layout and adds no port, pin or register; sign-off's
 ``frozen`` check found the ports, pins, pin order, outline and clock tree of
-release 1.1 unchanged in its final database, and it is signed off (run r25,
-README, section Status). Its views are in ``views/``, release 1.1's stay in
+release 1.1 unchanged in its final database, and it is signed off (runs
+r25 and r26, README, section Status). Its views are in ``views/``, release 1.1's stay in
 ``views/1.1/``.
 
 What changes for integration, from release 1.1 to 1.2, read from the two
-releases' views (run r25):
+releases' views (run r26, whose views differ from r25's by at most 59 ps in
+any entry):
 
 * The abstract (``mbist.lef``) and the pin order (``mbist_pins.csv``) are
   equal, file for file.
 * The decode of apb_paddr[3] now depends on every bit of the word, so the
   timing models ask more setup of ``apb_paddr[13:2]`` against
   ``apb_pclk``: up to 1.73 ns more at the slow corner (apb_paddr[4], the
-  largest entry of its table from 4.24 to 5.56 ns) and up to 0.72 ns more in
-  the fast corner's early model. ``apb_psel`` asks up to 0.14 ns more at the
-  slow corner; every other arc moves by less than 0.09 ns. With the APB
-  inputs at half the APB period, as the block's constraints give them,
-  sign-off's slack passes.
+  largest change of its table, from 3.83 to 5.56 ns) and up to 0.73 ns
+  more in the fast corner's early model. ``apb_psel`` asks up to 0.14 ns
+  more at the slow corner; every other arc moves by less than 0.09 ns. With
+  the APB inputs at half the APB period, as the block's constraints give
+  them, sign-off's slack passes.
+* ``scan_out[4]`` is driven from ``u_log.read_ptr[3]``, which has a reset,
+  in place of ``u_log.write_addr[8]`` (section Scan); its clock-to-output
+  arc grows by up to 27 ps at the slow corner and shrinks by up to 8 ps in
+  the fast corner's early model.
 * The read-back of release 1.2's views agrees with flat timing within
   14.6 ps on every group and within 7.9 ps on the clock insertion arcs, as
   release 1.1's did.
@@ -46,7 +51,7 @@ releases' views (run r25):
   against 0.206 ns.
 
 The figures below are release 1.1's; where release 1.2's differ, the README's
-table of release 1.2 targets and ``runs/r25.rst`` give them.
+table of release 1.2 targets and ``runs/r26.rst`` give them.
 
 Placement
 ---------
@@ -240,12 +245,16 @@ delay, and ``make scan-shift`` shifts a pattern through every chain of the
 final netlist.
 
 In functional use ``scan_out`` carries the last flop of each chain; it is not
-held low once the chains are stitched. Chain 4 ends on a register without
-reset (``u_log.write_addr[8]``), so in a four-state gate-level simulation
-``scan_out[4]`` stays unknown after reset in both releases, and the block's
-own four-state check on the final netlist fails on it (README, Status). The
-SoC should not sample ``scan_out`` outside a scan sequence, and should mask
-it in its own X checks.
+held low once the chains are stitched. In release 1.2 every chain ends on a
+register with a reset, so each ``scan_out`` is known after the reset of its
+domain, and the block's four-state check passes on the final netlist (run
+r26). In release 1.1 chain 4 ends on a register without reset
+(``u_log.write_addr[8]``), so in a four-state gate-level simulation
+``scan_out[4]`` stays unknown after reset, and that check fails on its final
+netlist. Release 1.2's chain 4 ends on ``u_log.read_ptr[3]``, with
+``u_log.write_addr[8]`` one place before it; a test program for release 1.2
+takes the chain order from release 1.2's netlist. The SoC should not sample
+``scan_out`` outside a scan sequence in either release.
 
 Cell list
 ---------
@@ -299,6 +308,7 @@ only the earliest and latest register.
 Open items
 ----------
 
-* ``scan_out[4]`` is unknown after reset in four-state gate-level
-  simulation in functional use (section Scan).
+* In release 1.1, ``scan_out[4]`` is unknown after reset in four-state
+  gate-level simulation in functional use (section Scan); release 1.2 mends
+  it.
 * The fast-corner SRAM figures rest on the kit's -55 C views.

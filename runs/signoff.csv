@@ -18,16 +18,16 @@ mbist,wire_length_um,3.46952e+06
 mbist-eco,bench_march_cycles,5120
 mbist-eco,bench_stall_cycles_bus0,4845
 mbist-eco,bench_stall_ops_bus0,4608
-mbist-eco,cell_area_um2,996523
+mbist-eco,cell_area_um2,996534
 mbist-eco,core_area_um2,2.82491e+06
 mbist-eco,die_area_um2,2.91918e+06
 mbist-eco,excepted_endpoints,15750
 mbist-eco,exceptions,10
-mbist-eco,hold_slack_ns,0.013617
+mbist-eco,hold_slack_ns,0.013615
 mbist-eco,max_delays_ns,8.695
 mbist-eco,period_ns,8.695
-mbist-eco,power_mw,53.1341
+mbist-eco,power_mw,53.1338
 mbist-eco,setup_slack_ns,0.296356
 mbist-eco,synth_cells,58140
 mbist-eco,timed_endpoints,51626
-mbist-eco,wire_length_um,3.49136e+06
+mbist-eco,wire_length_um,3.4914e+06

@@ -7,11 +7,11 @@ spare columns, and sends one 64-bit fuse word per memory to the fuse
 controller. It is closed flat in IHP SG13G2 on a reduced, approved cell list,
 with eight SRAM macros, as the level `mbist`.
 
-![Cells by unit, the macros and the clock trunk, release 1.2 (run r25)](runs/r25/units.png)
+![Cells by unit, the macros and the clock trunk, release 1.2 (run r26)](runs/r26/units.png)
 
 Cells are coloured by unit, the macros are grey, and the red lines join the
 clock tree's trunk buffers. The routed layout of release 1.2 is
-`runs/r25/layout.png`. Release 1.1's pictures are in `runs/r23/` (`units.png`,
+`runs/r26/layout.png`. Release 1.1's pictures are in `runs/r23/` (`units.png`,
 `layout.png`, and the whole clock tree `tree.png`), release 1.0's in
 `runs/r17/`.
 
@@ -20,9 +20,10 @@ clock tree's trunk buffers. The routed layout of release 1.2 is
 Release 1.2 (register map revision 2: RUN_SUMMARY at 0x0108, ID
 0x4D42_0002) is **signed off**: `signoff run signoff/mbist_eco.toml` gave
 SIGNOFF PASS (31 passed) on the ECO's final database, and `signoff run
-signoff/mbist_eco.toml --release` gave SIGNOFF PASS (32 passed) (run r25, `runs/r25.rst`; figures of commit 73bd8c2). It is
-made as an ECO on release 1.1's routed database (specification, section
-Revision 2; `flow/eco.mk`):
+signoff/mbist_eco.toml --release` gave SIGNOFF PASS (32 passed) (run r26,
+`runs/r26.rst`; figures of commit fa8ac8d). It is made as an ECO on
+release 1.1's routed database (specification, section Revision 2;
+`flow/eco.mk`):
 
 * The patches of revision 2 (`eco/rtl.patch`, `eco/tb.patch`) apply to a copy
   of the sources, and on that copy the ECO configuration passes `bench` (12
@@ -33,25 +34,24 @@ Revision 2; `flow/eco.mk`):
   register by an sg13g2_inv_8, and proved equal to its behaviour
   (`eco/rev2_change_ref.sv`) by a SAT miter before the splice. Sign-off's
   `equiv` proves the spliced netlist equal to the patched RTL's synthesis.
+* Every scan chain ends on a register with a reset, so each scan_out is
+  known after reset: release 1.1's chain 4 ends on u_log.write_addr[8],
+  which has none, and the ECO's netlist stage swaps it with the register
+  before it, u_log.read_ptr[3] (three nets change pins, no cell added; run
+  r26).
 * `frozen`: ports, pins, pin order, outline and clock tree of release 1.1
-  unchanged; cells_moved 0, cells_added 153 (and 4 antenna diodes),
-  cells_removed 0, nets_rerouted 541. Setup +0.296 ns, hold +0.014 ns,
+  unchanged; cells_moved 0, cells_added 153 (and 6 antenna diodes),
+  cells_removed 0, nets_rerouted 542. Setup +0.296 ns, hold +0.014 ns,
   power 53.13 mW (clock 16.95 mW), no electrical violation; the targets
   table is below.
 * Release 1.2's hand-off views are in `views/`; the abstract and pin order
   equal release 1.1's, and the APB address inputs need up to 1.73 ns more
   setup (integration notes, section Release 1.2).
-* Every own check of release 1.2 passes except one, which is open: the
-  four-state reset check on the final netlist (`make eco-xcheck-netlist`)
-  fails, because scan_out[4] is driven by the last register of scan chain 4,
-  u_log.write_addr[8], which has no reset. It fails in the same way on
-  release 1.1's final netlist; it ran first in r25. It stays in the list as a
-  miss, so `make eco-own-checks`, and with it `make signoff`, exit with an
-  error after both sign-off runs pass.
-
-`make signoff` runs both configurations and both sets of own checks; in
-run r25 its parts ran one by one on one build (release 1.1's configuration
-with `--release` only), not as one command from an empty folder.
+* Every own check of release 1.2 passes (`make eco-own-checks`, run r26),
+  the four-state reset check on the final netlist among them, which failed
+  in run r25 on scan_out[4]. On release 1.1's final netlist, whose layout is
+  frozen, that check still fails on scan_out[4]; it is not one of release
+  1.1's own checks (integration notes, section Scan).
 
 Release 1.1 (commit 8e5592c, run r23) is signed off, and its layout is
 frozen: a clean clone built from an empty folder gave **SIGNOFF PASS** with
@@ -59,9 +59,13 @@ frozen: a clean clone built from an empty folder gave **SIGNOFF PASS** with
 run signoff/mbist.toml --release` passed on the same build (`runs/r23.rst`).
 In run r24, with the configuration of commit c486f3f (views in
 `views/1.1/`), it gave SIGNOFF PASS again (30 passed) and `--release` passed (31 passed), with every figure equal to r23's,
-and every own check passed on its database. The four-state check on its
-final netlist, which is not one of release 1.1's own checks and first ran in
-r25, fails on scan_out[4] (above). RTL freeze stands (specification,
+and every own check passed on its database. In run r26 a clone of commit
+4159660 built it from an empty folder, on a fresh machine of the same kind
+(`runs/r26/host.txt`), with r23's hash at every stage's DEF, and gave SIGNOFF
+PASS (31 passed), and `signoff run signoff/mbist.toml --release`
+passed on a copy of that build (31 passed, `runs/r26/release_1.1.txt`). The four-state check
+on its final netlist, which is not one of release 1.1's own checks and first
+ran in r25, fails on scan_out[4] (above). RTL freeze stands (specification,
 section RTL freeze), and the outline is fixed: core 3,396.96 x 831.60 um, die
 3,417.12 x 854.28 um (specification, section Outline). Release 1.0 (commit
 56a6467, run r16) stays in the table of releases.
@@ -83,9 +87,15 @@ with the recorded tools (section Use).
 
 Weaknesses that are known and not closed:
 
-* The four-state reset check on the final netlist of either release fails
-  on scan_out[4] (Status); the interface says only that scan_out is driven
-  low until the chains are stitched.
+* The four-state reset check on release 1.1's final netlist fails on
+  scan_out[4] (Status); release 1.1's layout is frozen, so only release 1.2
+  mends it.
+* A stage's key holds its command line, which names the checkout's absolute
+  path, so a clone at another path rebuilds from the first stage even when
+  every input's content is equal (run r26).
+* The ECO's chain-end rule swaps a chain's last register with the one before
+  it only; a chain whose last two registers both lack a reset stops the
+  netlist stage, and none does in this layout.
 * Release 1.1 has no spare cells, so the ECO of release 1.2 adds cells in the
   base layers, and so will any later change unless spare cells are placed
   first.
@@ -119,28 +129,34 @@ Weaknesses that are known and not closed:
 |---|---|---|---|---|---|---|
 | 1.0 | revision 1 | 56a6467 | r16 | SIGNOFF PASS, also `signoff run --release` (31 passed, `runs/r16/release.txt`); own checks of that commit passed | final DEF e16279c90a8ec2ce, netlist d56e4e317e3f7620 | `make gds` at 56a6467 |
 | 1.1 | revision 1 | 8e5592c | r23 | SIGNOFF PASS, also `signoff run --release` (31 passed, `runs/r23/release.txt`); every own check passed | final DEF 94163867a4978894, netlist 3b739a2c7973aa61 | `make gds` (`build/flow/final/`); views `views/1.1/` |
-| 1.2 | revision 2 | 73bd8c2 | r25 | SIGNOFF PASS (31 passed, `runs/r25/signoff.txt`), also `signoff run --release` (32 passed, `runs/r25/release.txt`); every own check passed but the four-state check on the final netlist (Status) | final DEF 3b156d0f6de57fb3, netlist 398bf5d34ac4fe8e | `make eco-gds` (`build/eco/final/`); views `views/` |
+| 1.2 | revision 2 | fa8ac8d | r26 | SIGNOFF PASS (31 passed, `runs/r26/signoff.txt`), also `signoff run --release` (32 passed, `runs/r26/release.txt`); every own check passed | final DEF 514119cfbafb761a, netlist cacec23b85a8ffed | `make eco-gds` (`build/eco/final/`); views `views/` |
 
 ### Release 1.2 targets
 
 The ECO's targets are `[[goal]]` entries of `signoff/mbist_eco.toml`
-(specification, section Revision 2); the figures are sign-off's, run r25 on
-commit 73bd8c2 (`runs/r25.rst`). Slow corner unless named.
+(specification, section Revision 2); the figures are sign-off's, run r26
+(`runs/r26.rst`, `runs/r26/signoff.txt`), with r25's database beside them.
+Slow corner unless named.
 
-| Figure | Target | 1.1 (r23) | 1.2 (r25) |
-|---|---|---|---|
-| `cells_moved` | 0 | - | 0 |
-| `cells_added` | at most 300 | - | 153, and 4 antenna diodes |
-| `cells_removed`, fillers apart | at most 300 | - | 0 |
-| `nets_rerouted` | at most 600 | - | 541 |
-| Setup slack, func | at least +0.266 ns | +0.296 ns | +0.296 ns |
-| Hold slack, func, slow and fast | at least 0 | +0.070, +0.013 ns | +0.070, +0.014 ns |
-| Hold slack, shift, slow and fast | at least 0 | +0.171, +0.013 ns | +0.171, +0.014 ns |
-| `power_mw`, `clock_power_mw` | at most 58 and 22 mW | 53.13, 16.95 mW | 53.13, 16.95 mW |
-| Slew, sign-off's `electrical` | Liberty's limits | passes | passes |
-| Cells of drive 1 or 2 on nets over 0.2 pF or 1.0 ns (own check) | none | none | none |
-| `test_clk` insertion and spread (own clock report) | at most 2.2 and 0.40 ns | 1.308 to 1.687 ns, 0.378 ns | 1.308 to 1.687 ns, 0.379 ns |
-| Port registers from their clock's mean, slow, typ, fast (own port skew) | at most 300 ps | 212, 173, 143 ps | 212, 173, 143 ps |
+| Figure | Target | 1.1 (r23) | 1.2, r25 database | 1.2 (r26) |
+|---|---|---|---|---|
+| `cells_moved` | 0 | - | 0 | 0 |
+| `cells_added` | at most 300 | - | 153, and 4 antenna diodes | 153, and 6 antenna diodes |
+| `cells_removed`, fillers apart | at most 300 | - | 0 | 0 |
+| `nets_rerouted` | at most 600 | - | 541 | 542 |
+| Setup slack, func | at least +0.266 ns | +0.296 ns | +0.296 ns | +0.296 ns |
+| Hold slack, func, slow and fast | at least 0 | +0.070, +0.013 ns | +0.070, +0.014 ns | +0.070, +0.014 ns |
+| Hold slack, shift, slow and fast | at least 0 | +0.171, +0.013 ns | +0.171, +0.014 ns | +0.171, +0.014 ns |
+| `power_mw`, `clock_power_mw` | at most 58 and 22 mW | 53.13, 16.95 mW | 53.13, 16.95 mW | 53.13, 16.95 mW |
+| Slew, sign-off's `electrical` | Liberty's limits | passes | passes | passes |
+| Cells of drive 1 or 2 on nets over 0.2 pF or 1.0 ns (own check) | none | none | none | none |
+| `test_clk` insertion and spread (own clock report) | at most 2.2 and 0.40 ns | 1.308 to 1.687 ns, 0.378 ns | 1.308 to 1.687 ns, 0.379 ns | 1.308 to 1.687 ns, 0.379 ns |
+| Port registers from their clock's mean, slow, typ, fast (own port skew) | at most 300 ps | 212, 173, 143 ps | 212, 173, 143 ps | 212, 173, 143 ps |
+| Four-state reset check on the final netlist (own check) | passes | fails on scan_out[4] | fails on scan_out[4] | passes |
+
+Run r25's database of release 1.2 (commit 73bd8c2) was signed off too and
+differs from r26's in chain 4's end and the routes of the nets touched
+again; r26's replaces it, and `views/` are r26's.
 
 ### Release 1.1 targets
 
@@ -192,8 +208,9 @@ The figures come from `make signoff SIGNOFF_ARGS=--record` on commit 8e5592c
 first clean rebuild, extraction and cell views matched to sign-off, the hold
 census), r16 (release 1.0), r17 (its rebuild, and where a build on another
 machine parts), r18 to r22 (the way to release 1.1, above), r23 (release
-1.1), r24 (release 1.1 again, and the ECO of release 1.2 left open) and r25
-(release 1.2). Release 1.0's figures are in `runs/r16.rst`.
+1.1), r24 (release 1.1 again, and the ECO of release 1.2 left open), r25
+(release 1.2) and r26 (release 1.2 with every scan chain ending on a
+register with a reset). Release 1.0's figures are in `runs/r16.rst`.
 
 ## Layout of the repository
 
@@ -253,7 +270,8 @@ Other targets:
 | `make flow-rebuild` | every result from committed files |
 | `make cases` | regenerate the expected results of the bench |
 
-A stage is redone only when the content of its inputs changes. The tools and
+A stage is redone only when the content of its inputs or its command line
+changes; the command line names the checkout's absolute path. The tools and
 the kit's source views are an input of the first stage (`flow/tools.sh`, kept in
 `build/flow/tools.txt`), so a changed tool rebuilds every stage. Each stage runs
 at 8 threads, and `make` prints the content hashes of each stage's results
@@ -291,13 +309,13 @@ does not measure:
 |---|---|---|
 | `scripts/check_cells.py` | no instance outside the approved list, 16x cells on clock nets only | every netlist the flow writes (final netlist of r23: 56,641 instances, 91 16x cells, all on clock nets); fails on `tests/cases/bad_cells.v` as it must |
 | `scripts/check_floorplan.tcl` | utilization, die aspect, keep-outs, pin sides and order, macro orientation, chains, layers | every CI run on the placed database, and the final database of r23; fails on the nine planted faults of `tests/cases/floorplan_bad.tcl` |
-| `scripts/xcheck.sh` | no control output unknown after reset, four-state (Icarus); with a netlist argument, on that netlist in place of the RTL's top | every CI run on the RTL; r25 on release 1.2's patched RTL (passes) and on the final netlists of releases 1.1 and 1.2 (both fail on scan_out[4], open) |
+| `scripts/xcheck.sh` | no control output unknown after reset, four-state (Icarus); with a netlist argument, on that netlist in place of the RTL's top | every CI run on the RTL; r26 on release 1.2's patched RTL and final netlist (both pass); on release 1.1's final netlist and on r25's of release 1.2 it fails on scan_out[4] (r25, r26) |
 | `scripts/scan_shift.sh NETLIST` | a shift through every chain, chain membership by clock domain | final netlist of r23: 8 chains return their pattern; fails on broken chains |
 | `scripts/port_skew.tcl` | port registers within 300 ps of their clock's mean arrival, per port group and corner, scan chain ends included | final database of r23 with extracted parasitics: passes, worst 212 ps (bus 2, slow); it failed on r17 at the scan chain ends, and `make port-skew-bad` makes it fail on a planted late leaf, as it must |
 | `scripts/clock_report.tcl` | each clock's insertion, mean and spread over its register and macro clock pins, slow and fast; fails over 2.2 ns or 0.40 ns of `test_clk` at the slow corner | final database of r23: passes, 1.308 to 1.687 ns, spread 0.378 ns; it failed on r19's spread (0.588 ns) and on both figures of r17 |
 | `scripts/weak_drivers.tcl` | no cell of drive 1 or 2 on a net of over 0.2 pF, or on a net with a pin over 1.0 ns of slew, at the slow corner | final database of r23: passes at d3a8cf1, no pin over 1.0 ns; r16's had 40 drivers over the load bound and failed. Before d3a8cf1 it bounded load only and passed r21's sg13g2_buf_1 at 2.53 ns; at d3a8cf1 it fails a planted sg13g2_buf_1 under the load bound (`tests/weak_drivers/slow_buffer.tcl`, `make weak-drivers-bad`) |
-| `flow/eco_start_check.sh` | the ECO of release 1.2 starts from release 1.1's final database: the build's hashes of its DEF and netlist equal `eco/release_1.1.txt` | r24, r25: passes on release 1.1's build before every netlist stage of the ECO; `make eco-start-check-bad` fails it on a changed DEF hash, as it must |
-| `flow/eco_rev2_change.sh` | the netlist change of release 1.2, mapped by hand, equals its behaviour (`eco/rev2_change_ref.sv`): a SAT miter over every input, with the cells' functions from the slow Liberty | r25: proved before the splice; `make eco-change-proof-bad` fails it, with a counterexample, against a reference that reads RUN_SUMMARY at the wrong offset |
+| `flow/eco_start_check.sh` | the ECO of release 1.2 starts from release 1.1's final database: the build's hashes of its DEF and netlist equal `eco/release_1.1.txt` | r24 to r26: passes on release 1.1's build before every netlist stage of the ECO; `make eco-start-check-bad` fails it on a changed DEF hash, as it must |
+| `flow/eco_rev2_change.sh` | the netlist change of release 1.2, mapped by hand, equals its behaviour (`eco/rev2_change_ref.sv`): a SAT miter over every input, with the cells' functions from the slow Liberty | r25, r26: proved before the splice; `make eco-change-proof-bad` fails it, with a counterexample, against a reference that reads RUN_SUMMARY at the wrong offset |
 | `scripts/readback_views.py` (`make handoff-check`) | each port group of the timing models and their clock tree arcs within 30 ps of flat timing of the final database; the arcs are compared with flat latency without the port's driving cell, as the models measure it | views of r23: passes, groups within 14.6 ps, arcs within 7.9 ps; it failed on r16's views (53 ps); `make handoff-check-bad` makes it fail on a model with an arc 0.1 ns late, as it must |
 | `open_nets` in `flow/back_setup.tcl` | after every detailed route, no net whose wire leaves a pin apart; such a net is routed again, and the stage fails if it stays open | every routing stage; it found the two open trunk nets of r18's first ECO round, four and three in r19's ECO rounds and seven in r21's first ECO round, which were routed again |
 | `scripts/fit_wire_rc.py` | per-layer wire resistance and capacitance fitted to an extraction | r12's routed database; its figures are in `flow/wire_rc.tcl` |
@@ -310,8 +328,10 @@ In run r24, `make own-checks` passed again on release 1.1's database
 check on the patched RTL and the read-back of the views passed, and each
 planted case failed as it must, among them the proof of the netlist change
 against a wrong reference (`make eco-change-proof-bad`). The four-state
-check on the final netlist (`make eco-xcheck-netlist`) failed on scan_out[4]
-and is open (Status); on release 1.1's final netlist it fails the same way.
+check on the final netlist (`make eco-xcheck-netlist`) failed on scan_out[4].
+In run r26, with every chain ending on a register with a reset, every own
+check of release 1.2 passed, that one among them (`runs/r26/own_checks.txt`);
+on release 1.1's final netlist it still fails the same way.
 
 The IR-drop figure of sign-off feeds each rail over its 136 pin shapes on
 TopMetal1, where the SoC's grid joins the block; no own drop analysis stands

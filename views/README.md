@@ -5,7 +5,7 @@ These are the block's views for chip integration. Release 1.1's views are in
 (`build/handoff/`) and copied there by `make views VIEWS_DIR=views/1.1`.
 Release 1.2's views (register map revision 2), in this folder, are
 generated from the ECO's final database by `make eco-handoff`
-(`build/eco/handoff/`) and copied here by `make eco-views` (run r25). None is
+(`build/eco/handoff/`) and copied here by `make eco-views` (run r26). None is
 edited by hand. The Liberty and LEF files name their generator in their first
 line. The pin order is a plain CSV file and carries no comment, and its
 generator is named below.
