@@ -6,8 +6,8 @@ four-state reset check on the ECO's final netlist (``make
 eco-xcheck-netlist``), which found ``scan_out[4]`` unknown after reset. It
 then runs ``make signoff`` as one command in a clean checkout, for both
 configurations and both sets of own checks. Tools: ``runs/r26/tools.txt``,
-equal to r25's. The flow ran at 8 threads; sign-off at 7 or 8 jobs, two runs
-side by side on the 15 CPUs.
+equal to r25's. The flow ran at 8 threads; sign-off at 6 to 8 jobs, at most
+two runs side by side on the 15 CPUs.
 
 Release 1.1 from an empty folder
 --------------------------------
@@ -221,6 +221,36 @@ check is named:
      - fails on scan_out[4]
      - fails on scan_out[4]
      - passes
+
+``make signoff`` of the release commit
+--------------------------------------
+
+The clone that built release 1.1 from an empty folder (above) was moved to
+commit fa8ac8d, which holds the ECO of this run, by a fast-forward; its
+checkout was clean, and every stage of release 1.1 was up to date, since
+fa8ac8d changes none of their inputs. ``make signoff
+SIGNOFF_ARGS=--record`` then ran there as one command
+(``runs/r26/make_signoff.txt``):
+
+* release 1.1's configuration: **SIGNOFF PASS** (30 passed; not
+  applicable: frozen, levels, faults, record), and ``record`` left release
+  1.1's rows of ``runs/signoff.csv`` unchanged;
+* ``make own-checks`` on release 1.1's database: every check passed, and
+  each planted case failed as it must;
+* the ECO, built from ``e1_synth`` on in that checkout: every ECO stage, to
+  ``e7_gds``, gave the hashes of ``runs/r26/hashes.txt``;
+* release 1.2's configuration: **SIGNOFF PASS** (31 passed; not applicable:
+  levels, faults, record), ``rebuilt`` 12 of 12 against the committed
+  ``views/``, and ``record`` wrote release 1.2's rows equal to the ones
+  committed from the sign-off above;
+* ``make eco-own-checks``: every check passed, the four-state check on the
+  final netlist among them (2,130 samples, ID 4D42_0002), and each planted
+  case failed as it must;
+* the command exited with 0.
+
+Release 1.2's figures are therefore those of this run's tables, from a
+clean checkout of fa8ac8d whose build folder began empty on this machine;
+the later commits change only documents and run records.
 
 Not done
 --------

@@ -21,7 +21,11 @@ Release 1.2 (register map revision 2: RUN_SUMMARY at 0x0108, ID
 0x4D42_0002) is **signed off**: `signoff run signoff/mbist_eco.toml` gave
 SIGNOFF PASS (31 passed) on the ECO's final database, and `signoff run
 signoff/mbist_eco.toml --release` gave SIGNOFF PASS (32 passed) (run r26,
-`runs/r26.rst`; figures of commit fa8ac8d). It is made as an ECO on
+`runs/r26.rst`; figures of commit fa8ac8d). `make signoff
+SIGNOFF_ARGS=--record` ran as one command in a clean clone of fa8ac8d,
+whose build folder began empty on this machine: both configurations gave
+SIGNOFF PASS, every own check of both releases passed, and it exited with 0
+(`runs/r26/make_signoff.txt`). It is made as an ECO on
 release 1.1's routed database (specification, section Revision 2;
 `flow/eco.mk`):
 
