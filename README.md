@@ -22,8 +22,9 @@ Release 1.2 (register map revision 2: RUN_SUMMARY at 0x0108, ID
 SIGNOFF PASS (31 passed) on the ECO's final database, and `signoff run
 signoff/mbist_eco.toml --release` gave SIGNOFF PASS (32 passed) (run r26,
 `runs/r26.rst`; figures of commit fa8ac8d). `make signoff
-SIGNOFF_ARGS=--record` ran as one command in a clean clone of fa8ac8d,
-whose build folder began empty on this machine: both configurations gave
+SIGNOFF_ARGS=--record` ran as one command in a clean clone at fa8ac8d,
+whose build folder began empty in this run (release 1.1 was built there at
+4159660, whose release 1.1 inputs are the same): both configurations gave
 SIGNOFF PASS, every own check of both releases passed, and it exited with 0
 (`runs/r26/make_signoff.txt`). It is made as an ECO on
 release 1.1's routed database (specification, section Revision 2;
