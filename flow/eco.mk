@@ -4,7 +4,7 @@
 # whose testbench the ECO's sign-off configuration runs.
 ECO_BUILD = build/eco
 ECO_SRC = $(ECO_BUILD)/src
-ECO_PATCHES = eco/rtl.patch $(wildcard eco/tb.patch) $(wildcard eco/model.patch)
+ECO_PATCHES = eco/rtl.patch $(wildcard eco/tb.patch) $(wildcard eco/model.patch) eco/abort_rtl.patch $(wildcard eco/abort_tb.patch)
 
 .PHONY: eco-src
 
