@@ -40,9 +40,9 @@ Clocks and resets
      - APB domain reset, active low, asserted asynchronously.
 
 Each reset is released inside the block through a two-flop reset synchronizer
-in its own domain. The design assumes that ``test_clk`` is faster than
-``apb_clk``, as it is in functional mode. In scan shift both clocks run at
-40 ns and no run is made.
+in its own domain. In functional use the ``test_clk`` period must lie between
+a quarter and two thirds of the ``apb_clk`` period. In scan shift both clocks
+run at 40 ns and no run is made.
 
 Minimum reset length
 ~~~~~~~~~~~~~~~~~~~~
@@ -67,9 +67,10 @@ Reset of the test domain alone
   the test domain has not yet served when its reset asserts also completes
   with ``apb_pslverr``. One that it has already served can complete normally,
   with the data that it read before the reset, because its acknowledge may
-  reach the APB domain before the ready flag falls there. A window access
-  that starts less than three ``test_clk`` cycles before the reset asserts is
-  never served.
+  reach the APB domain before the ready flag falls there. A window write that
+  completes with ``apb_pslverr`` because of the reset may have taken effect.
+  A window access whose setup phase is sampled less than three ``test_clk``
+  cycles before the reset asserts is never served.
 * After release, the test domain adopts the current state of the APB
   handshakes without acting on it, then sets its ready flag. START is taken
   again once STATUS.TEST_READY reads 1.
@@ -77,8 +78,10 @@ Reset of the test domain alone
 Reset of the APB domain alone
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-* A run in progress finishes with the descriptors that it sampled at START and
-  writes its fuse words. The fuse link keeps sending.
+* A START or ABORT written less than 80 ns before ``apb_presetn`` asserts can
+  be lost. A run that the test domain has started goes on to its end with the
+  descriptors that it sampled at START and writes its fuse words. The fuse
+  link keeps sending.
 * The APB registers return to their reset values, except STATUS.BUSY, which
   reads 1 from reset until the APB domain has resynchronized.
 * Resynchronization waits until the test domain is idle (no run and no window
@@ -143,10 +146,11 @@ A read whose request is on the outputs in cycle *t* must be answered with
 where *L* is the descriptor's ROUND_TRIP (2 to 6). The expected data of every
 read is compared in that cycle, whether ``busN_rvalid`` is high or not, on the
 bits 0 to LAST_BIT. ``busN_rvalid`` must be high in exactly the answering
-cycles. Any cycle in which ``busN_rvalid`` differs from "a read is due" is a
-bus error, which makes the fuse word of that bus report BUS_ERROR. A missing
-word therefore also counts as a fail on its compared bits, and an extra word
-compares nothing.
+cycles. It is checked from the test domain's start of the run until the bus's
+March has ended, and ignored while the bus is idle or disabled. Any cycle in
+which ``busN_rvalid`` differs from "a read is due" is a bus error, which makes
+the fuse word of that bus report BUS_ERROR. A missing word therefore also
+counts as a fail on its compared bits, and an extra word compares nothing.
 
 Operation order
 ~~~~~~~~~~~~~~~
@@ -223,7 +227,9 @@ cycles. When the fail queue holds FAIL_QUEUE_DEPTH records, the bus stops
 issuing until the queue drains below that level. Reads already issued complete
 normally, and their fails go to a skid of ten further entries. No fail is ever
 dropped. A stall moves later operations by whole cycles, so the operation order
-and data do not change.
+and data do not change. A bus whose every read fails takes at most 2.2 cycles a
+read (2.18 at FAIL_QUEUE_DEPTH 4 and *L* = 6), and two cycles a read with a
+depth of 16.
 
 The analyzer also accepts no fail during the first 512 cycles of a run, while
 it clears its row table. A program whose first element reads can therefore
@@ -348,8 +354,9 @@ APB
 APB3 slave, 32-bit data, little endian. ``apb_paddr[13:0]`` is a byte address,
 and bits 1:0 are ignored. Accesses may be extended by wait states
 (``apb_pready`` low), and every access completes within 16 ``apb_clk`` cycles.
-A refused access completes with ``apb_pslverr`` high and has no effect, and a
-refused read returns zero.
+A refused access completes with ``apb_pslverr`` high and has no effect,
+except as section Reset of the test domain alone says. A refused read returns
+zero.
 
 .. list-table::
    :header-rows: 1
@@ -395,7 +402,7 @@ Register map
    * - 0x0004
      - CTRL
      - WO
-     - Bit 0 START, bit 1 ABORT. Reads return zero.
+     - Bit 0 START, bit 1 ABORT. Bits 31:2 are ignored. Reads return zero.
    * - 0x0008
      - STATUS
      - RO
@@ -403,11 +410,12 @@ Register map
    * - 0x000C
      - PROGRAM
      - RW
-     - Bits 5:0 FIRST, bits 13:8 LAST, bit 16 LOG_ENABLE.
+     - Bits 5:0 FIRST, bits 13:8 LAST, bit 16 LOG_ENABLE. Other bits are
+       ignored and read zero. Resets to zero.
    * - 0x0010 + 4N
      - BUSN_DESC
      - RW
-     - Descriptor of bus N (format below).
+     - Descriptor of bus N (format below). Resets to zero.
    * - 0x0030
      - LOG_STATUS
      - RO
@@ -445,7 +453,8 @@ Register map
    * - 0x0130 + 4N
      - BUSN_STALLS
      - RO, window
-     - Bits 15:0 cycles in which bus N stalled on its fail queue in the last run, saturating.
+     - Bits 15:0 cycles in which bus N had an operation to issue and held it
+       because its fail queue was full, in the last run, saturating.
    * - 0x1000 + 8K
      - PROGRAM_STORE
      - RW, window
@@ -531,12 +540,15 @@ APB_READY are 1, at least one descriptor has ENABLE set and FIRST is not above
 LAST. Otherwise it is refused. Writes of PROGRAM and BUSN_DESC are refused
 while BUSY is 1, so the test domain samples stable values. The test domain
 samples PROGRAM and the four descriptors when it takes the start request, 30 to
-80 ns after the write.
+80 ns after the write. BUSY reads 0 within 40 ``test_clk`` cycles and 5
+``apb_clk`` cycles after the run's last fuse word is first offered on the fuse
+link.
 
-ABORT is taken only while BUSY is 1 and is otherwise ignored without error. It
-stops every bus at once. Fuse words already written stay, no further word of
-the run is written, and BUSY clears when the test domain has returned to idle.
-A write with both START and ABORT set is refused.
+ABORT is taken only while BUSY and APB_READY are 1, and is otherwise ignored
+without error. It stops every bus at once. Fuse words already written stay,
+and no further word of the run is written. BUSY reads 0 within 56 ``test_clk``
+cycles and 5 ``apb_clk`` cycles of the completion of the ABORT write. A write
+with both START and ABORT set is refused.
 
 Descriptor
 ~~~~~~~~~~
@@ -562,6 +574,9 @@ Descriptor
    * - 30:25
      - LAST_BIT
      - Width of the memory minus one (0 to 63).
+   * - 7:4, 31
+     -
+     - Ignored and read zero.
 
 March element
 ~~~~~~~~~~~~~

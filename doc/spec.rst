@@ -57,10 +57,12 @@ Run length
 March C- has ten operations per address and takes 10 × 512 = 5,120 cycles on a
 512-word memory when no fail queue fills. After the March each enabled bus in
 turn needs one scan cycle per row, one more for each row that gives two
-residual faults, and at most 31 search cycles. Four 512-word memories with few
-faults therefore take about 5,120 + 4 × (512 + 31) = 7,292 cycles, or 63 us,
-plus some tens of cycles for the start and the links. The 45 runs take about
-2.9 ms of test time.
+residual faults, and at most 39 cycles for the grant, the search and the write
+of its fuse word. Four 512-word memories with few faults therefore take about
+5,120 + 4 × (512 + 39) = 7,324 cycles, or 64 us, plus some tens of cycles for
+the start of the run and for its end after the last fuse word (Adapazari-MBIST
+interface, section Starting a run). The 45 runs take about 2.9 ms of test
+time.
 
 Units and pipeline
 ------------------
@@ -773,9 +775,8 @@ figure for both. Each reset must therefore be held low for at least 2 × 20 =
 Clock ratio
 ~~~~~~~~~~~
 
-The design assumes that test_clk is faster than apb_clk. At 115 and 50 MHz the
-synchronizer latencies are as follows, from a change at the source to the
-synchronizer's output.
+At 115 and 50 MHz the synchronizer latencies are as follows, from a change at
+the source to the synchronizer's output.
 
 .. list-table::
    :header-rows: 1
@@ -810,6 +811,10 @@ launched at *t*\ :sub:`r` no earlier than 1 receiving period later, so
   = 40 ns exceeds 3 × 8.695 = 26.1 ns. It holds for any test_clk period up to
   13.3 ns.
 
+The two orderings therefore hold for a test_clk period between a quarter
+(3 / 12) and two thirds (2 / 3) of the apb_clk period, which is the band of
+functional use in the Adapazari-MBIST interface, section Clocks and resets.
+
 The ratio also sets the following.
 
 * One max-delay figure of 8.695 ns serves all crossings. A Gray pointer needs
@@ -827,8 +832,7 @@ The ratio also sets the following.
   test_clk cycles (122 ns) to synchronize, take and decode the request, carry
   it over the register slices to the unit and back with the SRAM read and
   flip the acknowledge, and 6 apb_clk cycles (120 ns) to synchronize the
-  acknowledge and complete. That is 262 ns, or 13 apb_clk cycles. With
-  test_clk as slow as apb_clk it would be 21 cycles.
+  acknowledge and complete. That is 262 ns, or 13 apb_clk cycles.
 
 After a test reset, ``test_ready`` rises 2 + 16 = 18 test_clk cycles (156.5
 ns) after ``test_rst_n`` rises. TEST_READY reads 1 in the APB domain 20 to 60
