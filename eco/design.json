@@ -79,7 +79,7 @@
       "+test=review +seed=9",
       "+test=hazards +seed=10",
       "+test=window +seed=11",
-      "+test=summary +seed=12"
+      "+test=summary +seed=12 +also=abortlog"
     ]
   },
   "spec": "doc/spec.rst",
