@@ -113,7 +113,7 @@ eco-views: eco-handoff
 
 # the own checks on the ECO's final database, netlist and views, each run even
 # when another fails
-ECO_OWN_CHECKS = eco-start-check-bad eco-change-proof-bad eco-scan-shift eco-port-skew eco-port-skew-bad eco-clock-report \
+ECO_OWN_CHECKS = eco-start-check-bad eco-change-proof-bad eco-offer-rewire-bad eco-scan-shift eco-port-skew eco-port-skew-bad eco-clock-report \
   eco-weak-drivers eco-weak-drivers-bad eco-final-cells eco-final-floorplan eco-xcheck eco-xcheck-netlist \
   eco-handoff-check eco-handoff-check-bad
 .PHONY: $(ECO_OWN_CHECKS)
@@ -146,6 +146,20 @@ eco-change-proof-bad: kit
 	@grep -q "SAT proof finished - model found: FAIL" $(ECO_BUILD)/checks/rev2_change_bad.proof.log \
 	  || { echo "the change's proof failed without a counterexample ($(ECO_BUILD)/checks/rev2_change_bad.proof.log)"; exit 1; }
 	@echo "the change's proof failed against a wrong reference, with a counterexample, as it must"
+
+# the netlist stage must refuse to move the log offer's clear pin when another
+# input of the offer gate depends on a run flop
+ECO_OFFER_BAD = $(ECO_BUILD)/checks/offer_bad
+eco-offer-rewire-bad:
+	@mkdir -p $(ECO_OFFER_BAD)
+	@ECO_NETLIST_HOOK=tests/eco/offer_on_start.tcl ECO_START=$(FINAL)/final.odb ECO_CHANGE=$(ECO_BUILD)/rev2_change.json \
+	  FLOW_BUILD=$(ECO_OFFER_BAD) $(OPENROAD) flow/eco_rev2_netlist.tcl >$(ECO_OFFER_BAD)/netlist.log 2>&1; \
+	  test $$? -eq 1 || { echo "the netlist stage did not fail on a log offer gate that depends on run_start_q"; exit 1; }
+	@pin=$$(sed -n 's/^planted \([^ ]*\) on run_start_q$$/\1/p' $(ECO_OFFER_BAD)/netlist.log); \
+	  test -n "$$pin" || { echo "the planted connection was not made ($(ECO_OFFER_BAD)/netlist.log)"; exit 1; }; \
+	  grep -qF "eco_rev2_netlist: FAIL, $$pin of u_bus0.u_analyzer.log_valid depends on" $(ECO_OFFER_BAD)/netlist.log \
+	    || { echo "the netlist stage did not name $$pin"; exit 1; }; \
+	  echo "the netlist stage failed on the planted run_start_q at $$pin, as it must"
 
 eco-scan-shift:
 	sh scripts/scan_shift.sh $(ECO_FINAL)/final.v

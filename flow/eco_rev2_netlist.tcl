@@ -250,6 +250,128 @@ for {set index 0} {$index < 8} {incr index} {
 }
 if {![llength $chain_swaps]} { puts "eco_rev2_netlist: every chain ends on a register with a reset" }
 
+# --- the log offer in the abort cycle ---
+# The mended analyzer offers the record of a fail that it accepts in the abort
+# cycle, so log_valid's next state loses its term in run_abort. Synthesis made
+# it one NOR3 of the inverted log enable, the bus's clear (run_start_q or
+# run_abort_q, through a NOR2 and an odd number of inverters) and the inverted
+# accept. The clear's pin moves to the nearest net of run_start_q's buffer
+# tree, which leaves log_enable and accept and not run_start. The other two
+# inputs must not depend on either run flop, or the rewire would not be that.
+proc is_flop {inst} { return [expr {[[$inst getMaster] findMTerm CLK] ne "NULL"}] }
+proc register_name {inst} {
+  set name [string map {\\ {}} [$inst getName]]
+  set cut [string first {$} $name]
+  return [expr {$cut < 0 ? $name : [string range $name 0 [expr {$cut - 1}]]}]
+}
+proc single_input {inst} {
+  set master [[$inst getMaster] getName]
+  return [expr {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master] || [string match sg13g2_dlygate* $master]}]
+}
+
+# back through buffers and inverters: the net reached, its driver and the inversions
+proc strand {net} {
+  set inversions 0
+  while {1} {
+    set source [driver $net]
+    if {$source eq "NULL" || [is_flop $source] || ![single_input $source]} { return [list $net $source $inversions] }
+    if {[string match sg13g2_inv_* [[$source getMaster] getName]]} { incr inversions }
+    set net [[lindex [input_iterms $source] 0] getNet]
+  }
+}
+
+# the registers and ports in a net's combinational fan-in
+proc fanin_registers {net} {
+  set seen [dict create]
+  set found [dict create]
+  set todo [list $net]
+  while {[llength $todo]} {
+    set todo [lassign $todo net]
+    if {[dict exists $seen [$net getName]]} { continue }
+    dict set seen [$net getName] 1
+    if {[dict size $seen] > 5000} { fail "fan-in of [$net getName] has over 5000 nets" }
+    set source [driver $net]
+    if {$source eq "NULL"} {
+      dict set found port:[$net getName] 1
+    } elseif {[is_flop $source]} {
+      dict set found [register_name $source] 1
+    } else {
+      foreach iterm [input_iterms $source] { lappend todo [$iterm getNet] }
+    }
+  }
+  return [dict keys $found]
+}
+proc run_flop {register} { return [expr {[string match *.run_start_q $register] || [string match *.run_abort_q $register]}] }
+
+# the nets of run_start_q's buffer tree, each with its driver
+# synthesis merged the buses' equal run_start_q registers into one
+set start_registers [lsearch -all -inline -glob [dict keys $flops] u_bus*.run_start_q]
+if {[llength $start_registers] != 1} { fail "[llength $start_registers] run_start_q registers, not one" }
+set start_source [flop [lindex $start_registers 0]]
+set start_nets {}
+set todo [list [[$start_source findITerm Q] getNet]]
+while {[llength $todo]} {
+  set todo [lassign $todo net]
+  lappend start_nets $net
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      lappend todo [[$inst findITerm X] getNet]
+    }
+  }
+}
+
+# a check's planted fault
+if {[info exists ::env(ECO_NETLIST_HOOK)]} { source $::env(ECO_NETLIST_HOOK) }
+
+set offer_rewires {}
+foreach n {0 1 2 3} {
+  set gate [driver [[[flop "u_bus$n.u_analyzer.log_valid"] findITerm D] getNet]]
+  if {$gate eq "NULL" || ![string match sg13g2_nor3_* [[$gate getMaster] getName]]} {
+    fail "the next state of u_bus$n.u_analyzer.log_valid is not one NOR3"
+  }
+  set clear_pins {}
+  foreach iterm [input_iterms $gate] {
+    lassign [strand [$iterm getNet]] net source inversions
+    set registers [fanin_registers [$iterm getNet]]
+    if {$source ne "NULL" && [string match sg13g2_nor2_* [[$source getMaster] getName]] && $inversions % 2 == 1} {
+      # the clear: a NOR2 of the two run flops, each through buffers alone
+      set inputs {}
+      foreach input [input_iterms $source] {
+        lassign [strand [$input getNet]] input_net input_source input_inversions
+        if {$input_source eq "NULL" || ![is_flop $input_source] || $input_inversions != 0} { set inputs {}; break }
+        lappend inputs [lindex [split [register_name $input_source] .] end]
+      }
+      if {[lsort $inputs] eq {run_abort_q run_start_q}} {
+        lappend clear_pins $iterm
+        continue
+      }
+    }
+    foreach register $registers {
+      if {[run_flop $register]} { fail "[$gate getName]/[[$iterm getMTerm] getName] of u_bus$n.u_analyzer.log_valid depends on $register" }
+    }
+  }
+  if {[llength $clear_pins] != 1} { fail "[llength $clear_pins] pins of [$gate getName] take the bus's clear, not one" }
+  set pin [lindex $clear_pins 0]
+
+  # the nearest net of the start tree, by its driver's place
+  lassign [$gate getLocation] gate_x gate_y
+  set best {}
+  foreach net $start_nets {
+    lassign [[driver $net] getLocation] x y
+    set distance [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
+    if {$best eq {} || $distance < [lindex $best 0]} { set best [list $distance $net] }
+  }
+  lassign $best distance start_net
+  set old_net [$pin getNet]
+  $pin disconnect
+  $pin connect $start_net
+  lappend lost_pins [$old_net getName] [$start_net getName]
+  lappend offer_rewires "[$gate getName]/[[$pin getMTerm] getName] from [$old_net getName] to [$start_net getName]"
+  puts [format "eco_rev2_netlist: u_bus%d.u_analyzer.log_valid: %s/%s moved from %s to %s, driven %.1f um away" \
+    $n [$gate getName] [[$pin getMTerm] getName] [$old_net getName] [$start_net getName] [expr {double($distance) / [$block getDbUnitsPerMicron]}]]
+}
+
 # --- the change's cells ---
 set module [dict get [json::json2dict [read [open $change_json]]] modules mbist_rev2_change]
 set bit_nets [dict create]
@@ -294,7 +416,7 @@ foreach name $new_nets {
   set loads [llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? 1 : [continue]}}]]
   if {$drivers != 1 || $loads < 1} { fail "net $name has $drivers drivers and $loads loads" }
 }
-puts "eco_rev2_netlist: [llength $added] cells added, [llength $new_nets] nets added, 14 next-state pins spliced, [llength $moved] decode loads moved, [llength $chain_swaps] chain ends changed"
+puts "eco_rev2_netlist: [llength $added] cells added, [llength $new_nets] nets added, 14 next-state pins spliced, [llength $moved] decode loads moved, [llength $chain_swaps] chain ends changed, [llength $offer_rewires] log offer pins moved"
 
 set stream [open $build/reports/e2_netlist.txt w]
 puts $stream "cells added [llength $added]"
@@ -302,6 +424,7 @@ puts $stream "nets added [llength $new_nets]"
 puts $stream "decode loads moved from apb_paddr\[3\]: $moved"
 puts $stream "apb_paddr\[3\] kept for window_addr\[1\]: $kept"
 puts $stream "chain ends changed [llength $chain_swaps]: [join $chain_swaps {; }]"
+puts $stream "log offer pins moved [llength $offer_rewires]: [join $offer_rewires {; }]"
 close $stream
 # nets that lost a pin and connect no cell of the change: the later stages
 # route them again too
