@@ -39,7 +39,7 @@ eco-bench: eco-src
 	signoff run $(SIGNOFF_ECO_CONFIG) --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff/eco_bench
 
 # the whole sign-off of both releases: release 1.1's configuration on its
-# routed, filled GDS and hand-off views, then the ECO of release 1.2 on that
+# routed, filled GDS and hand-off views, then the ECO of release 1.3 on that
 # database and its configuration, each followed by its own checks; the target
 # fails unless both give SIGNOFF PASS and every own check passes
 # (SIGNOFF_ARGS=--record renews runs/signoff.csv for both)
@@ -53,7 +53,7 @@ signoff: gds handoff
 	$(MAKE) --no-print-directory eco-handoff eco-src || exit 1; \
 	signoff run $(SIGNOFF_ECO_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out build/signoff/mbist_eco \
 	  | tee build/signoff/mbist_eco.log; \
-	tail -n 1 build/signoff/mbist_eco.log | grep -q '^SIGNOFF PASS' || { echo "sign-off of release 1.2 did not pass"; status=1; }; \
+	tail -n 1 build/signoff/mbist_eco.log | grep -q '^SIGNOFF PASS' || { echo "sign-off of release 1.3 did not pass"; status=1; }; \
 	$(MAKE) --no-print-directory eco-own-checks || status=1; \
 	exit $$status
 

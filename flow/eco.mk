@@ -1,4 +1,4 @@
-# Release 1.2: revision 2 of the register map, made as an ECO on release 1.1's
+# Release 1.3: revision 2 of the register map, made as an ECO on release 1.1's
 # routed database. The frozen design's sources are not edited: the patches in
 # eco/ are applied to a copy under build/eco/src, whose RTL is synthesized and
 # whose testbench the ECO's sign-off configuration runs.
@@ -95,10 +95,10 @@ eco-final: eco-timing
 eco-gds: eco-final
 	@$(ECO_STAGE) e7_gds e6_final "$(ECO_GDS_CMD)" flow/gds.py flow/picture.py flow/picture_data.tcl flow/picture_units.py
 
-# release 1.2's layout from release 1.1's (the first ECO round of release 1.1's
+# release 1.3's layout from release 1.1's (the first ECO round of release 1.1's
 # own flow is the target eco, flow/back.mk)
 
-# the hand-off views of release 1.2, built from the ECO's final database by
+# the hand-off views of release 1.3, built from the ECO's final database by
 # release 1.1's hand-off rules
 ECO_HANDOFF = $(ECO_BUILD)/handoff
 ECO_HANDOFF_ARGS = HANDOFF_FINAL=$(ECO_FINAL) HANDOFF=$(ECO_HANDOFF)

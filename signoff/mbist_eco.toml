@@ -1,4 +1,4 @@
-# Release 1.2: revision 2 of the register map, made as an ECO on release 1.1's
+# Release 1.3: revision 2 of the register map, made as an ECO on release 1.1's
 # routed database (flow/eco.mk). The locked limits, modes, corners and macros
 # are release 1.1's; the design is the patched copy that make eco-src writes,
 # and the layout the ECO's final database.
@@ -41,7 +41,7 @@ lib = "build/kit/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
 name = "fast_1p32V_m40C"
 lib = "build/kit/lib/sg13g2_stdcell_fast_1p32V_m40C.lib"
 
-# release 1.2's hand-off views, equal to the ones that make eco-handoff builds
+# release 1.3's hand-off views, equal to the ones that make eco-handoff builds
 # from the ECO's final database
 [[rebuilt]]
 committed = "views/*.lef"
