@@ -11,6 +11,43 @@ with its parasitics and constraints, the pin order and the cell-list script.
 rebuild. The figures
 below are from run r23, the build of release 1.1 that the README names.
 
+Release 1.3
+-----------
+
+Release 1.3 implements revision 2 of the register map, as release 1.2
+does, and its ID reads 0x4D42_0002 too. It mends release 1.2's analyzer,
+which counts in BUSN_FAILS a fail that it accepts in the cycle in which
+ABORT reaches it, but neither logs that fail's record nor counts it in
+BUSN_DROPS. After an aborted run of release 1.2, BUSN_FAILS can therefore
+exceed the records of bus N in the log plus BUSN_DROPS by one, on every
+bus that was merging fails when ABORT came. In release 1.3 BUSN_FAILS
+equals the records logged plus BUSN_DROPS once BUSY reads 0, after every
+run (Adapazari-MBIST interface, section Log). Completed runs behave alike
+in both releases. Software that reads the log of aborted runs on release
+1.2 must allow for the one record per bus.
+
+Release 1.3 is made by the same ECO on release 1.1's layout as release
+1.2, with one input pin of each analyzer's offer gate moved and no cell
+added (specification, section Revision 2). Sign-off's ``frozen`` check
+found the ports, pins, pin order, outline and clock tree of release 1.1
+unchanged, and it is signed off (run r27, README, section Status). Its
+views are in ``views/``. Release 1.2's views are those of commit fa8ac8d.
+
+What changes for integration from release 1.2 to 1.3, read from the two
+releases' views (run r27):
+
+* The abstract (``mbist.lef``) and the pin order (``mbist_pins.csv``) are
+  equal, file for file.
+* The timing models differ by at most 52 ps in any entry, the setup of
+  ``apb_paddr[3]`` against ``apb_pclk`` at the slow corner (4.838 to
+  4.889 ns), and every other entry by at most 18 ps, because the nets that
+  the ECO touches were routed again.
+* The read-back of release 1.3's views agrees with flat timing within
+  14.6 ps on every group and within 7.9 ps on the clock insertion arcs.
+* Power (53.13 mW, clock 16.95 mW), IR drop (0.098%), clock insertion and
+  spread (``test_clk`` 1.308 to 1.687 ns, 0.379 ns at the slow corner) and
+  port skew (own figure 212 ps, sign-off's 0.205 ns) read as release 1.2's.
+
 Release 1.2
 -----------
 
@@ -19,9 +56,8 @@ Release 1.2 implements revision 2 of the register map: RUN_SUMMARY at
 and Revisions). Software tells the revisions apart by ID bits 15:0. It is an
 ECO on release 1.1's layout and adds no port, pin or register; sign-off's
 ``frozen`` check found the ports, pins, pin order, outline and clock tree of
-release 1.1 unchanged in its final database, and it is signed off (runs
-r25 and r26, README, section Status). Its views are in ``views/``, release 1.1's stay in
-``views/1.1/``.
+release 1.1 unchanged in its final database, and it was signed off (runs
+r25 and r26). Release 1.1's views stay in ``views/1.1/``.
 
 What changes for integration, from release 1.1 to 1.2, read from the two
 releases' views (run r26, whose views differ from r25's by at most 59 ps in
@@ -50,8 +86,8 @@ any entry):
   0.379 ns against 0.378 ns, and sign-off's ``port_skew_ns`` 0.205 ns
   against 0.206 ns.
 
-The figures below are release 1.1's; where release 1.2's differ, the README's
-table of release 1.2 targets and ``runs/r26.rst`` give them.
+The figures below are release 1.1's; where release 1.3's differ, the README's
+table of release 1.3 targets and ``runs/r27.rst`` give them.
 
 Placement
 ---------
@@ -245,16 +281,16 @@ delay, and ``make scan-shift`` shifts a pattern through every chain of the
 final netlist.
 
 In functional use ``scan_out`` carries the last flop of each chain; it is not
-held low once the chains are stitched. In release 1.2 every chain ends on a
-register with a reset, so each ``scan_out`` is known after the reset of its
-domain, and the block's four-state check passes on the final netlist (run
-r26). In release 1.1 chain 4 ends on a register without reset
+held low once the chains are stitched. In releases 1.2 and 1.3 every chain
+ends on a register with a reset, so each ``scan_out`` is known after the
+reset of its domain, and the block's four-state check passes on the final
+netlist (runs r26 and r27). In release 1.1 chain 4 ends on a register without reset
 (``u_log.write_addr[8]``), so in a four-state gate-level simulation
 ``scan_out[4]`` stays unknown after reset, and that check fails on its final
-netlist. Release 1.2's chain 4 ends on ``u_log.read_ptr[3]``, with
-``u_log.write_addr[8]`` one place before it; a test program for release 1.2
-takes the chain order from release 1.2's netlist. The SoC should not sample
-``scan_out`` outside a scan sequence in either release.
+netlist. From release 1.2 on, chain 4 ends on ``u_log.read_ptr[3]``, with
+``u_log.write_addr[8]`` one place before it; a test program takes the chain
+order from its release's netlist. The SoC should not sample ``scan_out``
+outside a scan sequence in any release.
 
 Cell list
 ---------
@@ -309,6 +345,8 @@ Open items
 ----------
 
 * In release 1.1, ``scan_out[4]`` is unknown after reset in four-state
-  gate-level simulation in functional use (section Scan); release 1.2 mends
-  it.
+  gate-level simulation in functional use (section Scan); releases 1.2 and
+  1.3 mend it.
+* Release 1.2 loses the log record of a fail accepted in the abort cycle
+  (section Release 1.3); release 1.3 mends it.
 * The fast-corner SRAM figures rest on the kit's -55 C views.

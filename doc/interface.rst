@@ -503,7 +503,7 @@ a later revision keeps every register of an earlier one.
      - As above, without RUN_SUMMARY: 0x0108 and 0x010C are refused.
    * - 0x4D42_0002
      - 2
-     - 1.2
+     - 1.2, 1.3
      - As above. Revision 2 adds RUN_SUMMARY at 0x0108 and changes nothing
        else; its ports, pins and timing are those of revision 1, except as
        the integration notes give them.

@@ -977,7 +977,7 @@ Registers
 The register map and the descriptor, March element, fuse word and log record
 formats are given in the Adapazari-MBIST interface, section Register map and
 the sections that follow it. Releases 1.0 and 1.1 implement revision 1 of the register
-map and release 1.2 revision 2 (section Revision 2).
+map and releases 1.2 and 1.3 revision 2 (section Revision 2).
 
 Floorplan
 ---------
@@ -1293,14 +1293,24 @@ Changes after freeze:
      - the patched RTL synthesizes to 58,140 cells with ABC buffers and
        keeps every register of release 1.1; the layout keeps release 1.1's
        cells and adds the change (section Revision 2)
+   * - The analyzer offers the log record of a fail that it accepts in the
+       cycle in which ABORT reaches it (release 1.3), in the same ECO
+     - failing test: that fail was counted in BUSN_FAILS but neither logged
+       nor counted in BUSN_DROPS, against the Adapazari-MBIST interface,
+       section Log
+     - the patched RTL synthesizes to 58,292 cells with ABC buffers; the
+       layout moves one input pin of each analyzer's offer gate and adds
+       no cell (section Revision 2)
 
 Revision 2
 ~~~~~~~~~~
 
 Revision 2 of the register map adds RUN_SUMMARY at 0x0108 and makes ID read
 0x4D42_0002 (Adapazari-MBIST interface, sections Register map and
-Revisions). It adds no port, pin or register. Release 1.2 is revision 2;
-releases 1.0 and 1.1 are revision 1.
+Revisions). It adds no port, pin or register. Releases 1.2 and 1.3 are
+revision 2, and releases 1.0 and 1.1 revision 1. Release 1.3 also offers
+the log record of a fail that an analyzer accepts in the cycle in which
+ABORT reaches it, which release 1.2 counts in BUSN_FAILS and loses.
 
 Release 1.1 is signed off and its layout is frozen, so revision 2 is made as
 an ECO on release 1.1's routed database, and the frozen design is left as it
@@ -1322,6 +1332,13 @@ is:
   by the register or port it belongs to (``flow/eco_rev2_netlist.tcl``).
   Sign-off's equivalence check compares the result with the patched RTL's
   synthesis, register by register.
+* The analyzer's next log offer is one NOR3 of the inverted log enable,
+  the bus's clear (``run_start`` or ``run_abort``) and the inverted
+  accept. For the mend of release 1.3 the same script moves the clear's
+  pin of each bus's gate to the nearest net of ``run_start``'s buffer
+  tree, after it has checked that the pin is the clear's and that the other
+  two inputs depend on neither run register. Four pins move, and no cell is
+  added.
 * Every scan chain ends on a register with a reset, so that each
   ``scan_out`` is known after the reset of its domain. Release 1.1's chain 4
   ends on ``u_log.write_addr[8]``, which has no reset, and ``scan_out[4]``

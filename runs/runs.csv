@@ -25,3 +25,4 @@ r23,release 1.1: whole build from an empty folder in a fresh clone (c84603f move
 r24,release 1.1 signed off again on r23's build and rebuilt from an empty folder (same hashes); ECO of release 1.2: netlist change spliced (equiv passes) and placed with no start cell moved; routing with electrical repair not clean in ten tries; best routed database (try 6) judged in part,0.284,0.000,0.018,,0 router violations (try 6),996340,57.4,58140,,56780,"release 1.1: SIGNOFF PASS, also --release, every own check; release 1.2 not signed off: try 6 fails electrical (17 pins over 2.507 ns slew, worst 3.976 ns) and the weak-driver check (33 gates of the change); cells_added 143, cells_moved 0, nets_rerouted 558, power 53.14 mW (clock 16.96)"
 r25,release 1.2: ECO of register map revision 2 on release 1.1's final database (change mapped by hand; 2nd try) and whole sign-off of the ECO configuration at 73bd8c2,0.296,0.000,0.014,,0 (sign-off drc; 0 router violations),996523,57.4,58140,,56790,"release 1.2: SIGNOFF PASS (31 passed); cells_added 153 and 4 diodes, cells_moved 0, cells_removed 0, nets_rerouted 541; power 53.13 mW (clock 16.95); weak-driver check passes; four-state check on the final netlist fails on scan_out[4] (also on release 1.1's netlist)"
 r26,release 1.2: ECO of r25 with every scan chain ending on a register with a reset (chain 4 swaps its last two registers); ECO built in a copy of a build made from an empty folder on a new machine and again by make signoff in the clean checkout (same hashes),0.296,0.000,0.014,,0 (sign-off drc; 0 router violations),996534,57.4,58140,,56792,"release 1.2: SIGNOFF PASS (31 passed), also --release (32 passed); cells_added 153 and 6 diodes, cells_moved 0, cells_removed 0, nets_rerouted 542; power 53.13 mW (clock 16.95); every own check passes, the four-state check on the final netlist among them; release 1.1 rebuilt from an empty folder with r23's DEF at every stage, SIGNOFF PASS"
+r27,"release 1.3: ECO of revision 2 with the mend of the abort-cycle log record (RTL patch, abortlog test, four offer-gate pins moved to run_start); release 1.1 rebuilt from an empty folder on a replaced machine (r23 hashes at every stage, file hashes included)",0.297,0.000,0.018,,0 (sign-off drc; 0 router violations),996534,57.4,58292,,56792,"release 1.3: SIGNOFF PASS (31 passed), also --release (32 passed); cells_added 153 and 6 diodes, cells_moved 0, cells_removed 0, nets_rerouted 550; power 53.13 mW (clock 16.95); every own check passes; abortlog fails without the mend and passes with it; release 1.1 SIGNOFF PASS (30 passed) and own checks pass"

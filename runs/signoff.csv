@@ -23,11 +23,11 @@ mbist-eco,core_area_um2,2.82491e+06
 mbist-eco,die_area_um2,2.91918e+06
 mbist-eco,excepted_endpoints,15750
 mbist-eco,exceptions,10
-mbist-eco,hold_slack_ns,0.013615
+mbist-eco,hold_slack_ns,0.018046
 mbist-eco,max_delays_ns,8.695
 mbist-eco,period_ns,8.695
-mbist-eco,power_mw,53.1338
-mbist-eco,setup_slack_ns,0.296356
-mbist-eco,synth_cells,58140
+mbist-eco,power_mw,53.1343
+mbist-eco,setup_slack_ns,0.296559
+mbist-eco,synth_cells,58292
 mbist-eco,timed_endpoints,51626
-mbist-eco,wire_length_um,3.4914e+06
+mbist-eco,wire_length_um,3.49157e+06

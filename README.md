@@ -7,56 +7,66 @@ spare columns, and sends one 64-bit fuse word per memory to the fuse
 controller. It is closed flat in IHP SG13G2 on a reduced, approved cell list,
 with eight SRAM macros, as the level `mbist`.
 
-![Cells by unit, the macros and the clock trunk, release 1.2 (run r26)](runs/r26/units.png)
+![Cells by unit, the macros and the clock trunk, release 1.3 (run r27)](runs/r27/units.png)
 
 Cells are coloured by unit, the macros are grey, and the red lines join the
-clock tree's trunk buffers. The routed layout of release 1.2 is
-`runs/r26/layout.png`. Release 1.1's pictures are in `runs/r23/` (`units.png`,
+clock tree's trunk buffers. The routed layout of release 1.3 is
+`runs/r27/layout.png`, release 1.2's `runs/r26/layout.png`. Release 1.1's pictures are in `runs/r23/` (`units.png`,
 `layout.png`, and the whole clock tree `tree.png`), release 1.0's in
 `runs/r17/`.
 
 ## Status
 
-Release 1.2 (register map revision 2: RUN_SUMMARY at 0x0108, ID
-0x4D42_0002) is **signed off**: `signoff run signoff/mbist_eco.toml` gave
-SIGNOFF PASS (31 passed) on the ECO's final database, and `signoff run
-signoff/mbist_eco.toml --release` gave SIGNOFF PASS (32 passed) (run r26,
-`runs/r26.rst`; figures of commit fa8ac8d). `make signoff
-SIGNOFF_ARGS=--record` ran as one command in a clean clone at fa8ac8d,
-whose build folder began empty in this run (release 1.1 was built there at
-4159660, whose release 1.1 inputs are the same): both configurations gave
-SIGNOFF PASS, every own check of both releases passed, and it exited with 0
-(`runs/r26/make_signoff.txt`). It is made as an ECO on
-release 1.1's routed database (specification, section Revision 2;
+Release 1.3 (register map revision 2, ID 0x4D42_0002, as release 1.2) is
+**signed off**: `signoff run signoff/mbist_eco.toml` gave SIGNOFF PASS
+(31 passed) on the ECO's final database, and `signoff run
+signoff/mbist_eco.toml --release` gave SIGNOFF PASS (32 passed) (run r27,
+`runs/r27.rst`; figures of commit 77d7270). It mends release 1.2, whose
+analyzers count in BUSN_FAILS a fail accepted in the cycle in which ABORT
+reaches them but neither log its record nor count it in BUSN_DROPS
+(integration notes, section Release 1.3). It is made by the ECO of revision
+2 on release 1.1's routed database (specification, section Revision 2;
 `flow/eco.mk`):
 
-* The patches of revision 2 (`eco/rtl.patch`, `eco/tb.patch`) apply to a copy
-  of the sources, and on that copy the ECO configuration passes `bench` (12
-  runs, among them `+test=summary`), `coverage`, `mutants`, `gatesim` and
-  `rtl`.
-* The netlist change (`eco/rev2_change.sv`, 153 cells) is mapped by hand to
-  approved cells, each summary bit reduced at its counter and driven to its
-  register by an sg13g2_inv_8, and proved equal to its behaviour
-  (`eco/rev2_change_ref.sv`) by a SAT miter before the splice. Sign-off's
-  `equiv` proves the spliced netlist equal to the patched RTL's synthesis.
-* Every scan chain ends on a register with a reset, so each scan_out is
-  known after reset: release 1.1's chain 4 ends on u_log.write_addr[8],
-  which has none, and the ECO's netlist stage swaps it with the register
-  before it, u_log.read_ptr[3] (three nets change pins, no cell added; run
-  r26).
+* `eco/abort_rtl.patch` makes the analyzer offer that record, after the
+  patches of revision 2 (`eco/rtl.patch`, `eco/tb.patch`). On the patched
+  copy the ECO configuration passes `bench`, `coverage`, `mutants`,
+  `gatesim` and `rtl`.
+* `+test=abortlog` (`eco/abort_tb.patch`) aborts sixteen runs while fails
+  are merged and checks through APB that each bus's FAILS equals its
+  records in the log plus its DROPS. It runs after `summary` in one bench
+  run, since the bench allows twelve runs. It failed without the mend
+  (BUS0_FAILS 32, 31 records logged, BUS0_DROPS 0) and passes with it.
+* In the layout, the ECO's netlist stage moves one input pin of each
+  analyzer's offer gate from the bus's clear to `run_start`, found and
+  checked by query; no cell is added. Revision 2's netlist change
+  (`eco/rev2_change.sv`, 153 cells, mapped by hand and proved equal to its
+  behaviour `eco/rev2_change_ref.sv`) and the end of scan chain 4 on a
+  register with a reset are spliced as in release 1.2. Sign-off's `equiv`
+  proves the result equal to the patched RTL's synthesis.
 * `frozen`: ports, pins, pin order, outline and clock tree of release 1.1
   unchanged; cells_moved 0, cells_added 153 (and 6 antenna diodes),
-  cells_removed 0, nets_rerouted 542. Setup +0.296 ns, hold +0.014 ns,
+  cells_removed 0, nets_rerouted 550. Setup +0.297 ns, hold +0.018 ns,
   power 53.13 mW (clock 16.95 mW), no electrical violation; the targets
   table is below.
-* Release 1.2's hand-off views are in `views/`; the abstract and pin order
-  equal release 1.1's, and the APB address inputs need up to 1.73 ns more
-  setup (integration notes, section Release 1.2).
-* Every own check of release 1.2 passes (`make eco-own-checks`, run r26),
-  the four-state reset check on the final netlist among them, which failed
-  in run r25 on scan_out[4]. On release 1.1's final netlist, whose layout is
-  frozen, that check still fails on scan_out[4]; it is not one of release
-  1.1's own checks (integration notes, section Scan).
+* Release 1.3's hand-off views are in `views/`. The abstract and pin order
+  equal release 1.2's and 1.1's; the timing models differ from release
+  1.2's by at most 52 ps (the setup of apb_paddr[3] at the slow corner).
+* Every own check of release 1.3 passes (`make eco-own-checks`, run r27),
+  among them the four-state reset check on the final netlist and a planted
+  fault that the netlist stage must refuse (`make eco-offer-rewire-bad`).
+
+The parts of `make signoff SIGNOFF_ARGS=--record` ran one by one on this
+checkout's build, which began empty in this run: release 1.1's sign-off
+(SIGNOFF PASS, 30 passed), its own checks (all pass), the ECO's sign-off
+above and its own checks. As one command it last ran in run r26, for
+release 1.2 (`runs/r26/make_signoff.txt`).
+
+Release 1.2 (commit fa8ac8d, run r26) was signed off, with SIGNOFF PASS of
+both configurations and every own check passing in `make signoff` as one
+command in a clean clone. Release 1.3 replaces it. `make eco-gds` at commit
+fa8ac8d builds release 1.2's database, and its views are those of that
+commit.
 
 Release 1.1 (commit 8e5592c, run r23) is signed off, and its layout is
 frozen: a clean clone built from an empty folder gave **SIGNOFF PASS** with
@@ -68,7 +78,11 @@ and every own check passed on its database. In run r26 a clone of commit
 4159660 built it from an empty folder, on a fresh machine of the same kind
 (`runs/r26/host.txt`), with r23's hash at every stage's DEF, and gave SIGNOFF
 PASS (31 passed), and `signoff run signoff/mbist.toml --release`
-passed on a copy of that build (31 passed, `runs/r26/release_1.1.txt`). The four-state check
+passed on a copy of that build (31 passed, `runs/r26/release_1.1.txt`). In run r27
+this checkout built it from an empty folder on a replaced machine with
+another processor (`runs/r27/host.txt`), with r23's hash at every stage,
+file hashes included, and gave SIGNOFF PASS (30 passed), with every own
+check passing (`runs/r27/own_checks_1.1.txt`). The four-state check
 on its final netlist, which is not one of release 1.1's own checks and first
 ran in r25, fails on scan_out[4] (above). RTL freeze stands (specification,
 section RTL freeze), and the outline is fixed: core 3,396.96 x 831.60 um, die
@@ -93,18 +107,32 @@ with the recorded tools (section Use).
 Weaknesses that are known and not closed:
 
 * The four-state reset check on release 1.1's final netlist fails on
-  scan_out[4] (Status); release 1.1's layout is frozen, so only release 1.2
-  mends it.
+  scan_out[4] (Status); release 1.1's layout is frozen, so only releases
+  1.2 and 1.3 mend it.
 * A stage's key holds its command line, which names the checkout's absolute
   path, so a clone at another path rebuilds from the first stage even when
   every input's content is equal (run r26).
 * The ECO's chain-end rule swaps a chain's last register with the one before
   it only; a chain whose last two registers both lack a reset stops the
   netlist stage, and none does in this layout.
-* Release 1.1 has no spare cells, so the ECO of release 1.2 adds cells in the
-  base layers, and so will any later change unless spare cells are placed
-  first.
-* The netlist change of release 1.2 is mapped by hand and spliced by a
+* Release 1.1 has no spare cells, so the ECO adds cells in the base layers,
+  and so will any later change unless spare cells are placed first.
+* The mend of release 1.3 moves a pin that the netlist stage finds by the
+  form that synthesis gave the offer (one NOR3 whose clear input is a NOR2
+  of the two run registers). A layout whose offer has another form stops
+  the stage, and its change must then be mapped anew.
+* `+test=abortlog` cannot observe by itself that an accept fell in the
+  abort cycle, since the bench reaches the design through its ports only.
+  It relies on its sweep of ABORT times at the bench's clock periods; in
+  sign-off's shared run without the mend it failed in the third of its
+  sixteen aborted runs. In the runs of four buses it cannot tell whether the
+  record of that fail was logged or dropped. It uses one-bit fails of one
+  element only, and aborts neither with LOG_ENABLE 0 nor during the
+  clear, the scan or the allocation.
+* The first lines of the ECO's stage scripts (`flow/eco_rev2_*.tcl`) name
+  release 1.2, for which they were written; they build release 1.3, and
+  a changed script rebuilds its stage and every later one.
+* The netlist change of revision 2 is mapped by hand and spliced by a
   script; no tool derived it from the RTL. Its behaviour
   (`eco/rev2_change_ref.sv`) was also written by hand from the RTL patch.
   The proof against that behaviour and sign-off's `equiv` against the
@@ -134,34 +162,35 @@ Weaknesses that are known and not closed:
 |---|---|---|---|---|---|---|
 | 1.0 | revision 1 | 56a6467 | r16 | SIGNOFF PASS, also `signoff run --release` (31 passed, `runs/r16/release.txt`); own checks of that commit passed | final DEF e16279c90a8ec2ce, netlist d56e4e317e3f7620 | `make gds` at 56a6467 |
 | 1.1 | revision 1 | 8e5592c | r23 | SIGNOFF PASS, also `signoff run --release` (31 passed, `runs/r23/release.txt`); every own check passed | final DEF 94163867a4978894, netlist 3b739a2c7973aa61 | `make gds` (`build/flow/final/`); views `views/1.1/` |
-| 1.2 | revision 2 | fa8ac8d | r26 | SIGNOFF PASS (31 passed, `runs/r26/signoff.txt`), also `signoff run --release` (32 passed, `runs/r26/release.txt`); every own check passed | final DEF 514119cfbafb761a, netlist cacec23b85a8ffed | `make eco-gds` (`build/eco/final/`); views `views/` |
+| 1.2 | revision 2 | fa8ac8d | r26 | SIGNOFF PASS (31 passed, `runs/r26/signoff.txt`), also `signoff run --release` (32 passed, `runs/r26/release.txt`); every own check passed | final DEF 514119cfbafb761a, netlist cacec23b85a8ffed | `make eco-gds` at fa8ac8d (`build/eco/final/`); views `views/` at fa8ac8d |
+| 1.3 | revision 2 | 77d7270 | r27 | SIGNOFF PASS (31 passed, `runs/r27/signoff.txt`), also `signoff run --release` (32 passed, `runs/r27/release.txt`); every own check passed | final DEF eab926b2e2d1b816, netlist 20fc79d6a05765c2 | `make eco-gds` (`build/eco/final/`); views `views/` |
 
-### Release 1.2 targets
+### Release 1.3 targets
 
 The ECO's targets are `[[goal]]` entries of `signoff/mbist_eco.toml`
-(specification, section Revision 2); the figures are sign-off's, run r26
-(`runs/r26.rst`, `runs/r26/signoff.txt`), with r25's database beside them.
-Slow corner unless named.
+(specification, section Revision 2); the figures are sign-off's, run r27
+(`runs/r27.rst`, `runs/r27/signoff.txt`), with release 1.2's (run r26)
+beside them. Slow corner unless named.
 
-| Figure | Target | 1.1 (r23) | 1.2, r25 database | 1.2 (r26) |
+| Figure | Target | 1.1 (r23) | 1.2 (r26) | 1.3 (r27) |
 |---|---|---|---|---|
 | `cells_moved` | 0 | - | 0 | 0 |
-| `cells_added` | at most 300 | - | 153, and 4 antenna diodes | 153, and 6 antenna diodes |
+| `cells_added` | at most 300 | - | 153, and 6 antenna diodes | 153, and 6 antenna diodes |
 | `cells_removed`, fillers apart | at most 300 | - | 0 | 0 |
-| `nets_rerouted` | at most 600 | - | 541 | 542 |
-| Setup slack, func | at least +0.266 ns | +0.296 ns | +0.296 ns | +0.296 ns |
-| Hold slack, func, slow and fast | at least 0 | +0.070, +0.013 ns | +0.070, +0.014 ns | +0.070, +0.014 ns |
-| Hold slack, shift, slow and fast | at least 0 | +0.171, +0.013 ns | +0.171, +0.014 ns | +0.171, +0.014 ns |
+| `nets_rerouted` | at most 600 | - | 542 | 550 |
+| Setup slack, func | at least +0.266 ns | +0.296 ns | +0.296 ns | +0.297 ns |
+| Hold slack, func, slow and fast | at least 0 | +0.070, +0.013 ns | +0.070, +0.014 ns | +0.071, +0.018 ns |
+| Hold slack, shift, slow and fast | at least 0 | +0.171, +0.013 ns | +0.171, +0.014 ns | +0.171, +0.018 ns |
 | `power_mw`, `clock_power_mw` | at most 58 and 22 mW | 53.13, 16.95 mW | 53.13, 16.95 mW | 53.13, 16.95 mW |
 | Slew, sign-off's `electrical` | Liberty's limits | passes | passes | passes |
 | Cells of drive 1 or 2 on nets over 0.2 pF or 1.0 ns (own check) | none | none | none | none |
 | `test_clk` insertion and spread (own clock report) | at most 2.2 and 0.40 ns | 1.308 to 1.687 ns, 0.378 ns | 1.308 to 1.687 ns, 0.379 ns | 1.308 to 1.687 ns, 0.379 ns |
 | Port registers from their clock's mean, slow, typ, fast (own port skew) | at most 300 ps | 212, 173, 143 ps | 212, 173, 143 ps | 212, 173, 143 ps |
-| Four-state reset check on the final netlist (own check) | passes | fails on scan_out[4] | fails on scan_out[4] | passes |
+| Four-state reset check on the final netlist (own check) | passes | fails on scan_out[4] | passes | passes |
+| FAILS equal to records logged plus DROPS after an aborted run (`+test=abortlog`) | always | - | fails (one record lost per bus) | passes |
 
-Run r25's database of release 1.2 (commit 73bd8c2) was signed off too and
-differs from r26's in chain 4's end and the routes of the nets touched
-again; r26's replaces it, and `views/` are r26's.
+Release 1.2's row of `+test=abortlog` is the test's result on revision 2's
+RTL without the mend (run r27); the other rows of 1.2 are run r26's.
 
 ### Release 1.1 targets
 
@@ -214,8 +243,9 @@ first clean rebuild, extraction and cell views matched to sign-off, the hold
 census), r16 (release 1.0), r17 (its rebuild, and where a build on another
 machine parts), r18 to r22 (the way to release 1.1, above), r23 (release
 1.1), r24 (release 1.1 again, and the ECO of release 1.2 left open), r25
-(release 1.2) and r26 (release 1.2 with every scan chain ending on a
-register with a reset). Release 1.0's figures are in `runs/r16.rst`.
+(release 1.2), r26 (release 1.2 with every scan chain ending on a
+register with a reset) and r27 (release 1.3, the log record of a fail
+accepted in the abort cycle). Release 1.0's figures are in `runs/r16.rst`.
 
 ## Layout of the repository
 
@@ -226,12 +256,12 @@ register with a reset). Release 1.0's figures are in `runs/r16.rst`.
 | `model/` | Python reference model; `gen_cases.py` writes `tests/cases/*.hex` |
 | `tests/cases/` | generated expected results and the inputs of the project's own checks |
 | `constraints/` | `mbist.sdc`, both modes (`SIGNOFF_MODE` = `func` or `shift`) |
-| `flow/` | ORFS synthesis settings and the OpenROAD stages: `flow/flow.mk` to placement, `flow/back.mk` from the clock tree to GDS; `flow/eco.mk` and `flow/eco_rev2_*` the ECO of release 1.2 |
+| `flow/` | ORFS synthesis settings and the OpenROAD stages: `flow/flow.mk` to placement, `flow/back.mk` from the clock tree to GDS; `flow/eco.mk` and `flow/eco_rev2_*` the ECO of revision 2, which builds release 1.3 |
 | `scripts/` | reduced cell views, cell-list check, placement check, scan shift, four-state check, port skew, wire-model fit |
-| `signoff/` | sign-off configurations of release 1.1 (`mbist.toml`) and of release 1.2's ECO (`mbist_eco.toml`), the specification's limits |
+| `signoff/` | sign-off configurations of release 1.1 (`mbist.toml`) and of release 1.3's ECO (`mbist_eco.toml`), the specification's limits |
 | `doc/` | specification, interface, integration notes, design review |
-| `eco/` | release 1.2: the patches of RTL and testbench for revision 2 of the register map, the netlist change that the ECO splices in, the ECO's design description and release 1.1's hashes that its start must have |
-| `views/` | release 1.2's hand-off views (generated by `make eco-views`); release 1.1's in `views/1.1/` (`make views VIEWS_DIR=views/1.1`) |
+| `eco/` | release 1.3: the patches of RTL and testbench for revision 2 of the register map and for the log record of a fail accepted in the abort cycle, the netlist change that the ECO splices in, the ECO's design description and release 1.1's hashes that its start must have |
+| `views/` | release 1.3's hand-off views (generated by `make eco-views`); release 1.1's in `views/1.1/` (`make views VIEWS_DIR=views/1.1`) |
 | `runs/` | run table `runs/runs.csv`, a record of each run that decided something, and sign-off's figures `runs/signoff.csv` |
 
 ## Tools
@@ -263,10 +293,10 @@ Other targets:
 |---|---|
 | `make flow` | synthesis to placement repair, and the placement check |
 | `make gds` | release 1.1: clock tree, global and detailed route, fill, both ECO rounds of its flow, final views and the GDS in `build/flow/final/` |
-| `make eco-gds` | release 1.2: `make gds`, then the ECO of revision 2 on its final database (netlist change, placement, routing, timing, final views, GDS) in `build/eco/final/` |
-| `make signoff` | both releases: the hand-off views of release 1.1 and its whole sign-off run into `build/signoff/mbist/`, its own checks, then the ECO, its hand-off views, the whole sign-off run of `signoff/mbist_eco.toml` into `build/signoff/mbist_eco/` and the ECO's own checks; fails unless both give SIGNOFF PASS and every own check passes |
-| `make eco-handoff`, `make eco-views` | release 1.2's hand-off views in `build/eco/handoff/`, and their released copies in `views/` |
-| `make eco-own-checks` | the own checks on release 1.2's final database, netlist and views, with the start check's planted failure and the four-state check on the patched RTL and on the ECO's netlist |
+| `make eco-gds` | release 1.3: `make gds`, then the ECO of revision 2 on its final database (netlist change, placement, routing, timing, final views, GDS) in `build/eco/final/` |
+| `make signoff` | releases 1.1 and 1.3: the hand-off views of release 1.1 and its whole sign-off run into `build/signoff/mbist/`, its own checks, then the ECO, its hand-off views, the whole sign-off run of `signoff/mbist_eco.toml` into `build/signoff/mbist_eco/` and the ECO's own checks; fails unless both give SIGNOFF PASS and every own check passes |
+| `make eco-handoff`, `make eco-views` | release 1.3's hand-off views in `build/eco/handoff/`, and their released copies in `views/` |
+| `make eco-own-checks` | the own checks on release 1.3's final database, netlist and views, with the planted failures of the start check and of the netlist stage's log offer rule and the four-state check on the patched RTL and on the ECO's netlist |
 | `make eco-src`, `make eco-bench` | the patched copy of revision 2 in `build/eco/src/`, and the ECO configuration's lock, design and bench checks on it |
 | `make own-checks` | scan shift, port skew and its planted case, clock insertion, weak drivers and their planted case, cell list, floorplan check on the final database, four-state check, and the read-back of the hand-off views with its planted case |
 | `make handoff`, `make handoff-check`, `make views VIEWS_DIR=views/1.1` | release 1.1's hand-off views in `build/handoff/`, their read-back, and the released copies in `views/1.1/` |
@@ -314,13 +344,14 @@ does not measure:
 |---|---|---|
 | `scripts/check_cells.py` | no instance outside the approved list, 16x cells on clock nets only | every netlist the flow writes (final netlist of r23: 56,641 instances, 91 16x cells, all on clock nets); fails on `tests/cases/bad_cells.v` as it must |
 | `scripts/check_floorplan.tcl` | utilization, die aspect, keep-outs, pin sides and order, macro orientation, chains, layers | every CI run on the placed database, and the final database of r23; fails on the nine planted faults of `tests/cases/floorplan_bad.tcl` |
-| `scripts/xcheck.sh` | no control output unknown after reset, four-state (Icarus); with a netlist argument, on that netlist in place of the RTL's top | every CI run on the RTL; r26 on release 1.2's patched RTL and final netlist (both pass); on release 1.1's final netlist and on r25's of release 1.2 it fails on scan_out[4] (r25, r26) |
+| `scripts/xcheck.sh` | no control output unknown after reset, four-state (Icarus); with a netlist argument, on that netlist in place of the RTL's top | every CI run on the RTL; r26 and r27 on the patched RTL and final netlist of releases 1.2 and 1.3 (both pass); on release 1.1's final netlist and on r25's of release 1.2 it fails on scan_out[4] (r25, r26) |
 | `scripts/scan_shift.sh NETLIST` | a shift through every chain, chain membership by clock domain | final netlist of r23: 8 chains return their pattern; fails on broken chains |
 | `scripts/port_skew.tcl` | port registers within 300 ps of their clock's mean arrival, per port group and corner, scan chain ends included | final database of r23 with extracted parasitics: passes, worst 212 ps (bus 2, slow); it failed on r17 at the scan chain ends, and `make port-skew-bad` makes it fail on a planted late leaf, as it must |
 | `scripts/clock_report.tcl` | each clock's insertion, mean and spread over its register and macro clock pins, slow and fast; fails over 2.2 ns or 0.40 ns of `test_clk` at the slow corner | final database of r23: passes, 1.308 to 1.687 ns, spread 0.378 ns; it failed on r19's spread (0.588 ns) and on both figures of r17 |
 | `scripts/weak_drivers.tcl` | no cell of drive 1 or 2 on a net of over 0.2 pF, or on a net with a pin over 1.0 ns of slew, at the slow corner | final database of r23: passes at d3a8cf1, no pin over 1.0 ns; r16's had 40 drivers over the load bound and failed. Before d3a8cf1 it bounded load only and passed r21's sg13g2_buf_1 at 2.53 ns; at d3a8cf1 it fails a planted sg13g2_buf_1 under the load bound (`tests/weak_drivers/slow_buffer.tcl`, `make weak-drivers-bad`) |
-| `flow/eco_start_check.sh` | the ECO of release 1.2 starts from release 1.1's final database: the build's hashes of its DEF and netlist equal `eco/release_1.1.txt` | r24 to r26: passes on release 1.1's build before every netlist stage of the ECO; `make eco-start-check-bad` fails it on a changed DEF hash, as it must |
-| `flow/eco_rev2_change.sh` | the netlist change of release 1.2, mapped by hand, equals its behaviour (`eco/rev2_change_ref.sv`): a SAT miter over every input, with the cells' functions from the slow Liberty | r25, r26: proved before the splice; `make eco-change-proof-bad` fails it, with a counterexample, against a reference that reads RUN_SUMMARY at the wrong offset |
+| `flow/eco_start_check.sh` | the ECO starts from release 1.1's final database: the build's hashes of its DEF and netlist equal `eco/release_1.1.txt` | r24 to r27: passes on release 1.1's build before every netlist stage of the ECO; `make eco-start-check-bad` fails it on a changed DEF hash, as it must |
+| `flow/eco_rev2_change.sh` | the netlist change of revision 2, mapped by hand, equals its behaviour (`eco/rev2_change_ref.sv`): a SAT miter over every input, with the cells' functions from the slow Liberty | r25 to r27: proved before the splice; `make eco-change-proof-bad` fails it, with a counterexample, against a reference that reads RUN_SUMMARY at the wrong offset |
+| log offer rule in `flow/eco_rev2_netlist.tcl` | before the ECO moves the clear's pin of an analyzer's offer gate: the gate is one NOR3, exactly one input traces back through buffers and inverters to a NOR2 of `run_start_q` and `run_abort_q` with odd polarity, and the other two inputs depend on neither run register | r27: holds on each of the four buses; `make eco-offer-rewire-bad` plants `run_start_q` on bus 0's log enable pin, and the stage fails naming that pin, as it must |
 | `scripts/readback_views.py` (`make handoff-check`) | each port group of the timing models and their clock tree arcs within 30 ps of flat timing of the final database; the arcs are compared with flat latency without the port's driving cell, as the models measure it | views of r23: passes, groups within 14.6 ps, arcs within 7.9 ps; it failed on r16's views (53 ps); `make handoff-check-bad` makes it fail on a model with an arc 0.1 ns late, as it must |
 | `open_nets` in `flow/back_setup.tcl` | after every detailed route, no net whose wire leaves a pin apart; such a net is routed again, and the stage fails if it stays open | every routing stage; it found the two open trunk nets of r18's first ECO round, four and three in r19's ECO rounds and seven in r21's first ECO round, which were routed again |
 | `scripts/fit_wire_rc.py` | per-layer wire resistance and capacitance fitted to an extraction | r12's routed database; its figures are in `flow/wire_rc.tcl` |
@@ -336,7 +367,10 @@ against a wrong reference (`make eco-change-proof-bad`). The four-state
 check on the final netlist (`make eco-xcheck-netlist`) failed on scan_out[4].
 In run r26, with every chain ending on a register with a reset, every own
 check of release 1.2 passed, that one among them (`runs/r26/own_checks.txt`);
-on release 1.1's final netlist it still fails the same way.
+on release 1.1's final netlist it still fails the same way. In run r27
+every own check of release 1.3 passed and every planted case failed as it
+must (`runs/r27/own_checks.txt`), and `make own-checks` passed on release
+1.1's database built in that run (`runs/r27/own_checks_1.1.txt`).
 
 The IR-drop figure of sign-off feeds each rail over its 136 pin shapes on
 TopMetal1, where the SoC's grid joins the block; no own drop analysis stands

@@ -3,12 +3,13 @@
 These are the block's views for chip integration. Release 1.1's views are in
 `views/1.1/`, generated from release 1.1's final database by `make handoff`
 (`build/handoff/`) and copied there by `make views VIEWS_DIR=views/1.1`.
-Release 1.2's views (register map revision 2), in this folder, are
+Release 1.3's views (register map revision 2), in this folder, are
 generated from the ECO's final database by `make eco-handoff`
-(`build/eco/handoff/`) and copied here by `make eco-views` (run r26). None is
-edited by hand. The Liberty and LEF files name their generator in their first
-line. The pin order is a plain CSV file and carries no comment, and its
-generator is named below.
+(`build/eco/handoff/`) and copied here by `make eco-views` (run r27).
+Release 1.2's are those of commit fa8ac8d. None is edited by hand. The
+Liberty and LEF files name their generator in their first line. The pin
+order is a plain CSV file and carries no comment, and its generator is
+named below.
 
 | File | Content | Generator |
 |---|---|---|
@@ -102,8 +103,9 @@ prefix, comment lines left out) and whose netlist hashes to
 wrote the same files from an empty folder. Release 1.0's views (final DEF
 e16279c90a8ec2ce) are in the history of this folder.
 
-The views of this folder are to describe release 1.2: the ECO of revision 2
-on that database (`flow/eco.mk`).
+The views of this folder describe release 1.3, the ECO of revision 2 on
+that database (`flow/eco.mk`), whose final DEF hashes to eab926b2e2d1b816
+and netlist to 20fc79d6a05765c2.
 
 Sign-off's `rebuilt` check holds each set equal to a rebuild: `views/1.1/`
 in `signoff/mbist.toml` and this folder in `signoff/mbist_eco.toml`. `make`
