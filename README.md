@@ -187,10 +187,10 @@ beside them. Slow corner unless named.
 | `test_clk` insertion and spread (own clock report) | at most 2.2 and 0.40 ns | 1.308 to 1.687 ns, 0.378 ns | 1.308 to 1.687 ns, 0.379 ns | 1.308 to 1.687 ns, 0.379 ns |
 | Port registers from their clock's mean, slow, typ, fast (own port skew) | at most 300 ps | 212, 173, 143 ps | 212, 173, 143 ps | 212, 173, 143 ps |
 | Four-state reset check on the final netlist (own check) | passes | fails on scan_out[4] | passes | passes |
-| FAILS equal to records logged plus DROPS after an aborted run (`+test=abortlog`) | always | - | fails (one record lost per bus) | passes |
+| FAILS equal to records logged plus DROPS after an aborted run (`+test=abortlog`) | always | - | fails (BUS0_FAILS 32, 31 records, BUS0_DROPS 0) | passes |
 
-Release 1.2's row of `+test=abortlog` is the test's result on revision 2's
-RTL without the mend (run r27); the other rows of 1.2 are run r26's.
+Release 1.2's entry for `+test=abortlog` is the test's result on revision
+2's RTL without the mend (run r27); its other entries are run r26's.
 
 ### Release 1.1 targets
 
