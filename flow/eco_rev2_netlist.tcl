@@ -1,11 +1,12 @@
-# Release 1.2, first ECO stage: the netlist change of revision 2 spliced into
+# Release 1.3, first ECO stage: the netlist change of revision 2 spliced into
 # release 1.1's final database. The change is eco/rev2_change.sv, synthesized
 # on its own with the approved cells (build/eco/rev2_change.json); its ports
 # are connected here to the nets of the registers and ports that the module's
 # comments name, each found by query. A chain that ends on a register without
-# reset is made to end on one with a reset (section below). No cell of the
-# start is moved, resized or removed; the new cells are left unplaced for the
-# next stage.
+# reset is made to end on one with a reset, and each analyzer's log offer
+# loses its term in the run abort by moving one gate pin (sections below). No
+# cell of the start is moved, resized or removed; the new cells are left
+# unplaced for the next stage.
 package require json
 source [file dirname [info script]]/setup.tcl
 set start $::env(ECO_START)

@@ -1,4 +1,4 @@
-# Release 1.2, second ECO stage: the change's cells placed in free sites of
+# Release 1.3, second ECO stage: the change's cells placed in free sites of
 # release 1.1's layout, near the pins that they connect, without moving any
 # cell of the start (flow/eco_rev2_place_lib.tcl).
 source [file dirname [info script]]/setup.tcl

@@ -1,4 +1,4 @@
-# Procedures of the ECO stages of release 1.2 that place cells: the free runs
+# Procedures of the ECO stages of release 1.3 that place cells: the free runs
 # of the filled layout, the placement of new cells in them, and the check that
 # no cell of the start moved. Sourced after the database is read.
 proc fail {message} {

@@ -1,4 +1,4 @@
-# Release 1.2, third ECO stage: repair and routing of the nets that the change
+# Release 1.3, third ECO stage: repair and routing of the nets that the change
 # touched, as release 1.1's ECO rounds route theirs (flow/eco.tcl).
 #
 # The untouched nets keep release 1.1's extracted parasitics; the touched nets

@@ -1,4 +1,4 @@
-# Release 1.2, fourth ECO stage: setup and hold of the paths through the
+# Release 1.3, fourth ECO stage: setup and hold of the paths through the
 # touched nets, on the extraction of the routed ECO, and their repair; and the
 # electrical repair of the touched nets on that extraction.
 #
