@@ -30,7 +30,7 @@ Release 1.3 is made by the same ECO on release 1.1's layout as release
 1.2, with one input pin of each analyzer's offer gate moved and no cell
 added (specification, section Revision 2). Sign-off's ``frozen`` check
 found the ports, pins, pin order, outline and clock tree of release 1.1
-unchanged, and it is signed off (run r27, README, section Status). Its
+unchanged, and it is signed off (run r28, README, section Status). Its
 views are in ``views/``. Release 1.2's views are those of commit fa8ac8d.
 
 What changes for integration from release 1.2 to 1.3, read from the two
@@ -87,7 +87,7 @@ any entry):
   against 0.206 ns.
 
 The figures below are release 1.1's; where release 1.3's differ, the README's
-table of release 1.3 targets and ``runs/r27.rst`` give them.
+table of release 1.3 targets and ``runs/r28.rst`` give them.
 
 Placement
 ---------

@@ -26,3 +26,4 @@ r24,release 1.1 signed off again on r23's build and rebuilt from an empty folder
 r25,release 1.2: ECO of register map revision 2 on release 1.1's final database (change mapped by hand; 2nd try) and whole sign-off of the ECO configuration at 73bd8c2,0.296,0.000,0.014,,0 (sign-off drc; 0 router violations),996523,57.4,58140,,56790,"release 1.2: SIGNOFF PASS (31 passed); cells_added 153 and 4 diodes, cells_moved 0, cells_removed 0, nets_rerouted 541; power 53.13 mW (clock 16.95); weak-driver check passes; four-state check on the final netlist fails on scan_out[4] (also on release 1.1's netlist)"
 r26,release 1.2: ECO of r25 with every scan chain ending on a register with a reset (chain 4 swaps its last two registers); ECO built in a copy of a build made from an empty folder on a new machine and again by make signoff in the clean checkout (same hashes),0.296,0.000,0.014,,0 (sign-off drc; 0 router violations),996534,57.4,58140,,56792,"release 1.2: SIGNOFF PASS (31 passed), also --release (32 passed); cells_added 153 and 6 diodes, cells_moved 0, cells_removed 0, nets_rerouted 542; power 53.13 mW (clock 16.95); every own check passes, the four-state check on the final netlist among them; release 1.1 rebuilt from an empty folder with r23's DEF at every stage, SIGNOFF PASS"
 r27,"release 1.3: ECO of revision 2 with the mend of the abort-cycle log record (RTL patch, abortlog test, four offer-gate pins moved to run_start); release 1.1 rebuilt from an empty folder on a replaced machine (r23 hashes at every stage, file hashes included)",0.297,0.000,0.018,,0 (sign-off drc; 0 router violations),996534,57.4,58292,,56792,"release 1.3: SIGNOFF PASS (31 passed), also --release (32 passed); cells_added 153 and 6 diodes, cells_moved 0, cells_removed 0, nets_rerouted 550; power 53.13 mW (clock 16.95); every own check passes; abortlog fails without the mend and passes with it; release 1.1 SIGNOFF PASS (30 passed) and own checks pass"
+r28,"release 1.3 by make signoff SIGNOFF_ARGS=--record as one command in a clean clone of b283db8 (comments of the ECO stage scripts only) whose build folder began empty; release 1.1 and the ECO rebuilt, r27's hashes at every stage but 10_grt.odb's file hash (DEF and guides equal)",0.297,0.000,0.018,,0 (sign-off drc; 0 router violations),996534,57.4,58292,,56792,"release 1.1: SIGNOFF PASS (30 passed), own checks pass; release 1.3: SIGNOFF PASS (31 passed) and every own check passes, make signoff exit status 0 in 6 h 07 min; figures equal r27's"

@@ -7,21 +7,26 @@ spare columns, and sends one 64-bit fuse word per memory to the fuse
 controller. It is closed flat in IHP SG13G2 on a reduced, approved cell list,
 with eight SRAM macros, as the level `mbist`.
 
-![Cells by unit, the macros and the clock trunk, release 1.3 (run r27)](runs/r27/units.png)
+![Cells by unit, the macros and the clock trunk, release 1.3 (run r28)](runs/r28/units.png)
 
 Cells are coloured by unit, the macros are grey, and the red lines join the
 clock tree's trunk buffers. The routed layout of release 1.3 is
-`runs/r27/layout.png`, release 1.2's `runs/r26/layout.png`. Release 1.1's pictures are in `runs/r23/` (`units.png`,
+`runs/r28/layout.png`, release 1.2's `runs/r26/layout.png`. Release 1.1's pictures are in `runs/r23/` (`units.png`,
 `layout.png`, and the whole clock tree `tree.png`), release 1.0's in
 `runs/r17/`.
 
 ## Status
 
 Release 1.3 (register map revision 2, ID 0x4D42_0002, as release 1.2) is
-**signed off**: `signoff run signoff/mbist_eco.toml` gave SIGNOFF PASS
-(31 passed) on the ECO's final database, and `signoff run
-signoff/mbist_eco.toml --release` gave SIGNOFF PASS (32 passed) (run r27,
-`runs/r27.rst`; figures of commit 77d7270). It mends release 1.2, whose
+**signed off**: `make signoff SIGNOFF_ARGS=--record` ran as one command in
+a clean clone of commit b283db8 whose build folder began empty, built both
+releases to GDS and their views, gave SIGNOFF PASS for release 1.1's
+configuration (30 passed) and for the ECO's (31 passed), ran every own
+check of both releases, all passing, and exited with 0 (run r28,
+`runs/r28.rst`, `runs/r28/make_signoff.txt`; figures of commit b283db8).
+Every stage of that build gave the hashes of run r27, in which `signoff run
+signoff/mbist_eco.toml --release` gave SIGNOFF PASS (32 passed) on the same
+database (`runs/r27/release.txt`). It mends release 1.2, whose
 analyzers count in BUSN_FAILS a fail accepted in the cycle in which ABORT
 reaches them but neither log its record nor count it in BUSN_DROPS
 (integration notes, section Release 1.3). It is made by the ECO of revision
@@ -52,15 +57,9 @@ reaches them but neither log its record nor count it in BUSN_DROPS
 * Release 1.3's hand-off views are in `views/`. The abstract and pin order
   equal release 1.2's and 1.1's; the timing models differ from release
   1.2's by at most 52 ps (the setup of apb_paddr[3] at the slow corner).
-* Every own check of release 1.3 passes (`make eco-own-checks`, run r27),
+* Every own check of release 1.3 passes (`make eco-own-checks`, run r28),
   among them the four-state reset check on the final netlist and a planted
   fault that the netlist stage must refuse (`make eco-offer-rewire-bad`).
-
-The parts of `make signoff SIGNOFF_ARGS=--record` ran one by one on this
-checkout's build, which began empty in this run: release 1.1's sign-off
-(SIGNOFF PASS, 30 passed), its own checks (all pass), the ECO's sign-off
-above and its own checks. As one command it last ran in run r26, for
-release 1.2 (`runs/r26/make_signoff.txt`).
 
 Release 1.2 (commit fa8ac8d, run r26) was signed off, with SIGNOFF PASS of
 both configurations and every own check passing in `make signoff` as one
@@ -82,7 +81,10 @@ passed on a copy of that build (31 passed, `runs/r26/release_1.1.txt`). In run r
 this checkout built it from an empty folder on a replaced machine with
 another processor (`runs/r27/host.txt`), with r23's hash at every stage,
 file hashes included, and gave SIGNOFF PASS (30 passed), with every own
-check passing (`runs/r27/own_checks_1.1.txt`). The four-state check
+check passing (`runs/r27/own_checks_1.1.txt`); in run r28 `make signoff`
+built it again from an empty folder in a clean clone, with the same hashes,
+SIGNOFF PASS (30 passed) and every own check passing
+(`runs/r28/make_signoff.txt`). The four-state check
 on its final netlist, which is not one of release 1.1's own checks and first
 ran in r25, fails on scan_out[4] (above). RTL freeze stands (specification,
 section RTL freeze), and the outline is fixed: core 3,396.96 x 831.60 um, die
@@ -129,9 +131,6 @@ Weaknesses that are known and not closed:
   record of that fail was logged or dropped. It uses one-bit fails of one
   element only, and aborts neither with LOG_ENABLE 0 nor during the
   clear, the scan or the allocation.
-* The first lines of the ECO's stage scripts (`flow/eco_rev2_*.tcl`) name
-  release 1.2, for which they were written; they build release 1.3, and
-  a changed script rebuilds its stage and every later one.
 * The netlist change of revision 2 is mapped by hand and spliced by a
   script; no tool derived it from the RTL. Its behaviour
   (`eco/rev2_change_ref.sv`) was also written by hand from the RTL patch.
@@ -163,16 +162,16 @@ Weaknesses that are known and not closed:
 | 1.0 | revision 1 | 56a6467 | r16 | SIGNOFF PASS, also `signoff run --release` (31 passed, `runs/r16/release.txt`); own checks of that commit passed | final DEF e16279c90a8ec2ce, netlist d56e4e317e3f7620 | `make gds` at 56a6467 |
 | 1.1 | revision 1 | 8e5592c | r23 | SIGNOFF PASS, also `signoff run --release` (31 passed, `runs/r23/release.txt`); every own check passed | final DEF 94163867a4978894, netlist 3b739a2c7973aa61 | `make gds` (`build/flow/final/`); views `views/1.1/` |
 | 1.2 | revision 2 | fa8ac8d | r26 | SIGNOFF PASS (31 passed, `runs/r26/signoff.txt`), also `signoff run --release` (32 passed, `runs/r26/release.txt`); every own check passed | final DEF 514119cfbafb761a, netlist cacec23b85a8ffed | `make eco-gds` at fa8ac8d (`build/eco/final/`); views `views/` at fa8ac8d |
-| 1.3 | revision 2 | 77d7270 | r27 | SIGNOFF PASS (31 passed, `runs/r27/signoff.txt`), also `signoff run --release` (32 passed, `runs/r27/release.txt`); every own check passed | final DEF eab926b2e2d1b816, netlist 20fc79d6a05765c2 | `make eco-gds` (`build/eco/final/`); views `views/` |
+| 1.3 | revision 2 | b283db8 | r28 | SIGNOFF PASS in `make signoff` as one command (31 passed, `runs/r28/signoff.txt`); `signoff run --release` (32 passed, `runs/r27/release.txt`) on the same database in r27; every own check passed | final DEF eab926b2e2d1b816, netlist 20fc79d6a05765c2 | `make eco-gds` (`build/eco/final/`); views `views/` |
 
 ### Release 1.3 targets
 
 The ECO's targets are `[[goal]]` entries of `signoff/mbist_eco.toml`
-(specification, section Revision 2); the figures are sign-off's, run r27
-(`runs/r27.rst`, `runs/r27/signoff.txt`), with release 1.2's (run r26)
+(specification, section Revision 2); the figures are sign-off's, run r28
+(`runs/r28.rst`, `runs/r28/signoff.txt`), with release 1.2's (run r26)
 beside them. Slow corner unless named.
 
-| Figure | Target | 1.1 (r23) | 1.2 (r26) | 1.3 (r27) |
+| Figure | Target | 1.1 (r23) | 1.2 (r26) | 1.3 (r28) |
 |---|---|---|---|---|
 | `cells_moved` | 0 | - | 0 | 0 |
 | `cells_added` | at most 300 | - | 153, and 6 antenna diodes | 153, and 6 antenna diodes |
@@ -191,6 +190,8 @@ beside them. Slow corner unless named.
 
 Release 1.2's entry for `+test=abortlog` is the test's result on revision
 2's RTL without the mend (run r27); its other entries are run r26's.
+Release 1.3's figures of run r28 equal those of run r27, which built the
+same database.
 
 ### Release 1.1 targets
 
@@ -244,8 +245,9 @@ census), r16 (release 1.0), r17 (its rebuild, and where a build on another
 machine parts), r18 to r22 (the way to release 1.1, above), r23 (release
 1.1), r24 (release 1.1 again, and the ECO of release 1.2 left open), r25
 (release 1.2), r26 (release 1.2 with every scan chain ending on a
-register with a reset) and r27 (release 1.3, the log record of a fail
-accepted in the abort cycle). Release 1.0's figures are in `runs/r16.rst`.
+register with a reset), r27 (release 1.3, the log record of a fail
+accepted in the abort cycle) and r28 (release 1.3 by `make signoff` as one
+command from an empty build folder). Release 1.0's figures are in `runs/r16.rst`.
 
 ## Layout of the repository
 
@@ -344,14 +346,14 @@ does not measure:
 |---|---|---|
 | `scripts/check_cells.py` | no instance outside the approved list, 16x cells on clock nets only | every netlist the flow writes (final netlist of r23: 56,641 instances, 91 16x cells, all on clock nets); fails on `tests/cases/bad_cells.v` as it must |
 | `scripts/check_floorplan.tcl` | utilization, die aspect, keep-outs, pin sides and order, macro orientation, chains, layers | every CI run on the placed database, and the final database of r23; fails on the nine planted faults of `tests/cases/floorplan_bad.tcl` |
-| `scripts/xcheck.sh` | no control output unknown after reset, four-state (Icarus); with a netlist argument, on that netlist in place of the RTL's top | every CI run on the RTL; r26 and r27 on the patched RTL and final netlist of releases 1.2 and 1.3 (both pass); on release 1.1's final netlist and on r25's of release 1.2 it fails on scan_out[4] (r25, r26) |
+| `scripts/xcheck.sh` | no control output unknown after reset, four-state (Icarus); with a netlist argument, on that netlist in place of the RTL's top | every CI run on the RTL; r26 to r28 on the patched RTL and final netlist of releases 1.2 and 1.3 (both pass); on release 1.1's final netlist and on r25's of release 1.2 it fails on scan_out[4] (r25, r26) |
 | `scripts/scan_shift.sh NETLIST` | a shift through every chain, chain membership by clock domain | final netlist of r23: 8 chains return their pattern; fails on broken chains |
 | `scripts/port_skew.tcl` | port registers within 300 ps of their clock's mean arrival, per port group and corner, scan chain ends included | final database of r23 with extracted parasitics: passes, worst 212 ps (bus 2, slow); it failed on r17 at the scan chain ends, and `make port-skew-bad` makes it fail on a planted late leaf, as it must |
 | `scripts/clock_report.tcl` | each clock's insertion, mean and spread over its register and macro clock pins, slow and fast; fails over 2.2 ns or 0.40 ns of `test_clk` at the slow corner | final database of r23: passes, 1.308 to 1.687 ns, spread 0.378 ns; it failed on r19's spread (0.588 ns) and on both figures of r17 |
 | `scripts/weak_drivers.tcl` | no cell of drive 1 or 2 on a net of over 0.2 pF, or on a net with a pin over 1.0 ns of slew, at the slow corner | final database of r23: passes at d3a8cf1, no pin over 1.0 ns; r16's had 40 drivers over the load bound and failed. Before d3a8cf1 it bounded load only and passed r21's sg13g2_buf_1 at 2.53 ns; at d3a8cf1 it fails a planted sg13g2_buf_1 under the load bound (`tests/weak_drivers/slow_buffer.tcl`, `make weak-drivers-bad`) |
-| `flow/eco_start_check.sh` | the ECO starts from release 1.1's final database: the build's hashes of its DEF and netlist equal `eco/release_1.1.txt` | r24 to r27: passes on release 1.1's build before every netlist stage of the ECO; `make eco-start-check-bad` fails it on a changed DEF hash, as it must |
-| `flow/eco_rev2_change.sh` | the netlist change of revision 2, mapped by hand, equals its behaviour (`eco/rev2_change_ref.sv`): a SAT miter over every input, with the cells' functions from the slow Liberty | r25 to r27: proved before the splice; `make eco-change-proof-bad` fails it, with a counterexample, against a reference that reads RUN_SUMMARY at the wrong offset |
-| log offer rule in `flow/eco_rev2_netlist.tcl` | before the ECO moves the clear's pin of an analyzer's offer gate: the gate is one NOR3, exactly one input traces back through buffers and inverters to a NOR2 of `run_start_q` and `run_abort_q` with odd polarity, and the other two inputs depend on neither run register | r27: holds on each of the four buses; `make eco-offer-rewire-bad` plants `run_start_q` on bus 0's log enable pin, and the stage fails naming that pin, as it must |
+| `flow/eco_start_check.sh` | the ECO starts from release 1.1's final database: the build's hashes of its DEF and netlist equal `eco/release_1.1.txt` | r24 to r28: passes on release 1.1's build before every netlist stage of the ECO; `make eco-start-check-bad` fails it on a changed DEF hash, as it must |
+| `flow/eco_rev2_change.sh` | the netlist change of revision 2, mapped by hand, equals its behaviour (`eco/rev2_change_ref.sv`): a SAT miter over every input, with the cells' functions from the slow Liberty | r25 to r28: proved before the splice; `make eco-change-proof-bad` fails it, with a counterexample, against a reference that reads RUN_SUMMARY at the wrong offset |
+| log offer rule in `flow/eco_rev2_netlist.tcl` | before the ECO moves the clear's pin of an analyzer's offer gate: the gate is one NOR3, exactly one input traces back through buffers and inverters to a NOR2 of `run_start_q` and `run_abort_q` with odd polarity, and the other two inputs depend on neither run register | r27 and r28: holds on each of the four buses; `make eco-offer-rewire-bad` plants `run_start_q` on bus 0's log enable pin, and the stage fails naming that pin, as it must |
 | `scripts/readback_views.py` (`make handoff-check`) | each port group of the timing models and their clock tree arcs within 30 ps of flat timing of the final database; the arcs are compared with flat latency without the port's driving cell, as the models measure it | views of r23: passes, groups within 14.6 ps, arcs within 7.9 ps; it failed on r16's views (53 ps); `make handoff-check-bad` makes it fail on a model with an arc 0.1 ns late, as it must |
 | `open_nets` in `flow/back_setup.tcl` | after every detailed route, no net whose wire leaves a pin apart; such a net is routed again, and the stage fails if it stays open | every routing stage; it found the two open trunk nets of r18's first ECO round, four and three in r19's ECO rounds and seven in r21's first ECO round, which were routed again |
 | `scripts/fit_wire_rc.py` | per-layer wire resistance and capacitance fitted to an extraction | r12's routed database; its figures are in `flow/wire_rc.tcl` |
@@ -370,7 +372,9 @@ check of release 1.2 passed, that one among them (`runs/r26/own_checks.txt`);
 on release 1.1's final netlist it still fails the same way. In run r27
 every own check of release 1.3 passed and every planted case failed as it
 must (`runs/r27/own_checks.txt`), and `make own-checks` passed on release
-1.1's database built in that run (`runs/r27/own_checks_1.1.txt`).
+1.1's database built in that run (`runs/r27/own_checks_1.1.txt`). In run
+r28 both sets passed again within `make signoff`
+(`runs/r28/make_signoff.txt`).
 
 The IR-drop figure of sign-off feeds each rail over its 136 pin shapes on
 TopMetal1, where the SoC's grid joins the block; no own drop analysis stands

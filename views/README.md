@@ -5,7 +5,8 @@ These are the block's views for chip integration. Release 1.1's views are in
 (`build/handoff/`) and copied there by `make views VIEWS_DIR=views/1.1`.
 Release 1.3's views (register map revision 2), in this folder, are
 generated from the ECO's final database by `make eco-handoff`
-(`build/eco/handoff/`) and copied here by `make eco-views` (run r27).
+(`build/eco/handoff/`) and copied here by `make eco-views` (run r27); the
+build of run r28 gave the same files.
 Release 1.2's are those of commit fa8ac8d. None is edited by hand. The
 Liberty and LEF files name their generator in their first line. The pin
 order is a plain CSV file and carries no comment, and its generator is
